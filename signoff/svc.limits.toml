@@ -79,3 +79,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_points_per_kcycle"
 min = 1000
+
+# base outline at RTL freeze: a square bounding box of 1,873 um, which gives 44% utilization of
+# the free area of the L
+[[goal]]
+figure = "die_area_um2"
+max = 3508129
