@@ -154,6 +154,7 @@ CI_LAYOUT = place $(CI_CHECKS)
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY)
 	$(MAKE) $(CI_LAYOUT)
+	$(MAKE) notch-check NOTCH_DEF=$(PLACED_DEF) NOTCH_LEF=
 	$(MAKE) scan-sim reset-sim CHECK_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early EARLY_DESIGN=$(PLACED_DEF)
 	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST)

@@ -113,9 +113,16 @@ puts [format "floorplan: S %.2f um, notch %.2f x %.2f um (%.3f S^2), channels %.
 puts [format "floorplan: L core %.0f um2, macros %.0f um2, free %.0f um2, projected utilization %.1f%%" \
   $core_l $macro_area $free [expr {100 * $projected / $free}]]
 
-# Die and rows
-initialize_floorplan -site $site -die_area [list 0 0 $side $side] \
-  -core_area [list $core_margin_x $core_margin_y [expr {$side - $core_margin_x}] [expr {$side - $core_margin_y}]]
+if {$die_side ne "" && (abs($notch_x - [lindex $notch_frozen 0]) > 0.001 || abs($side - $notch_y - [lindex $notch_frozen 1]) > 0.001)} {
+  error "floorplan: the notch differs from the frozen one, $notch_frozen"
+}
+
+# Die and rows: the L of the square less the notch at the northwest corner
+set die_outline [list 0 0 $side 0 $side $side $notch_x $side $notch_x $notch_y 0 $notch_y]
+set core_outline [list $core_margin_x $core_margin_y [expr {$side - $core_margin_x}] $core_margin_y \
+  [expr {$side - $core_margin_x}] [expr {$side - $core_margin_y}] $notch_core_x [expr {$side - $core_margin_y}] \
+  $notch_core_x $notch_core_y $core_margin_x $notch_core_y]
+initialize_floorplan -site $site -die_area $die_outline -core_area $core_outline
 source $platform_dir/make_tracks.tcl
 
 # Place the delay macros upright in facing pairs, port 0 into each channel, above the tie rows.
@@ -145,38 +152,12 @@ if {$coef_x + $coef_w > $side - $east_keepout || $coef_hi_y + $coef_h > $side - 
   error "floorplan: the coefficient macros do not fit east of the notch"
 }
 
-# Shorten the rows that reach into the notch
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= [dbu $notch_core_y] || [$box xMin] >= [dbu $notch_core_x]} {
-    continue
-  }
-  set name [$row getName]
-  set row_site [$row getSite]
-  set orient [$row getOrient]
-  set step [$row getSpacing]
-  set start [expr {[$box xMin] + int(ceil(double([dbu $notch_core_x] - [$box xMin]) / $step)) * $step}]
-  set count [expr {([$box xMax] - $start) / $step}]
-  set y [$box yMin]
-  odb::dbRow_destroy $row
-  if {$count > 0} {
-    odb::dbRow_create $block $name $row_site $start $y $orient HORIZONTAL $count $step
-  }
-}
-
 # Cut the rows under the macros and their halos
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $tap_row_min
 
 # Give every macro its halo; row cutting adds this halo to its own, so it comes after the cut
 foreach inst [concat $delay_macros [list $coef_lo $coef_hi]] {
   odb::dbBox_create $inst [dbu $halo] [dbu $halo] [dbu $halo] [dbu $halo]
-}
-
-# Keep the notch free of cells and of signal and supply wiring.
-# The obstructions stop 0.5 um short of the inner edges, so that the sweep pins on those edges keep their spacing.
-odb::dbBlockage_create $block 0 [dbu $notch_core_y] [dbu $notch_core_x] [dbu $side]
-foreach layer {met1 met2 met3 met4 met5} {
-  odb::dbObstruction_create $block [[$db getTech] findLayer $layer] 0 [dbu [expr {$notch_y + 0.5}]] [dbu [expr {$notch_x - 0.5}]] [dbu $side]
 }
 
 # Keep placement out of the channel mouths, which the router needs

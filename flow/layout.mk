@@ -127,6 +127,15 @@ HANDOFF_VIEWS = $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(VIEW_DIR)/$(TOP)
 layout-check: $(LAYOUT_DIR)/placed.odb scripts/check_floorplan.tcl
 	$(LAYOUT_ENV) DEF_FILE=$(LAYOUT_DIR)/placed.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
+# Notch check: no cell, row, pin, wire or obstruction of the block in the notch, and the L as the
+# footprint of the abstract. The placed design is checked without an abstract (NOTCH_LEF empty).
+NOTCH_DEF ?= $(LAYOUT_DIR)/final.def
+NOTCH_LEF ?= $(VIEW_DIR)/$(TOP).lef
+SIGNOFF_CHECKS += notch-check
+
+notch-check:
+	$(LAYOUT_ENV) DEF_FILE=$(NOTCH_DEF) LEF_FILE=$(NOTCH_LEF) $(OPENROAD) -no_init -exit scripts/check_notch.tcl
+
 layout-images: $(LAYOUT_DIR)/placed.odb flow/images.tcl
 	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -threads $(THREADS) -exit flow/images.tcl
 

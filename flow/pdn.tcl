@@ -71,21 +71,39 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Write the feed points: both ends of every met5 strap that meet the die edge or the notch
-set die [$block getDieArea]
-set edges {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] eq "met5"} {
-    lappend edges $box
+# Bring the met5 straps over the east leg out to the notch's edge. The grid builder stops them one
+# strap width short of a polygon edge, and the chip grid meets them there.
+set outline [[$block getDieAreaPolygon] getPoints]
+set vertical_edges {}
+foreach start $outline end [concat [lrange $outline 1 end] [lrange $outline 0 0]] {
+  lassign $start x1 y1
+  lassign $end x2 y2
+  if {$x1 == $x2} {
+    lappend vertical_edges [list $x1 [expr {min($y1, $y2)}] [expr {max($y1, $y2)}]]
   }
 }
-proc at_edge {x y die edges} {
-  if {$x <= [$die xMin] || $x >= [$die xMax]} {
-    return 1
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "met5" || [$sbox getDX] < [$sbox getDY]} {
+        continue
+      }
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      foreach edge $vertical_edges {
+        lassign $edge x low high
+        if {$y > $low && $y < $high && [$sbox xMin] > $x && [$sbox xMin] - $x <= [dbu $met5_width]} {
+          odb::dbSBox_create $swire [$sbox getTechLayer] $x [$sbox yMin] [expr {[$sbox xMin] + [dbu $met5_width]}] [$sbox yMax] STRIPE
+        }
+      }
+    }
   }
-  foreach box $edges {
-    if {$y > [$box yMin] && $y < [$box yMax] && $x >= [$box xMax] && $x <= [$box xMax] + 2000} {
+}
+
+# Write the feed points: both ends of every met5 strap that meet an edge of the L
+proc at_edge {x y edges} {
+  foreach edge $edges {
+    lassign $edge edge_x low high
+    if {$x == $edge_x && $y > $low && $y < $high} {
       return 1
     }
   }
@@ -103,7 +121,7 @@ foreach net {VDD VSS} {
       }
       set y [expr {([$sbox yMin] + [$sbox yMax]) / 2000.0}]
       foreach x [list [$sbox xMin] [$sbox xMax]] inward {1.0 -1.0} {
-        if {[at_edge $x [expr {[$sbox yMin] + [$sbox getDY] / 2}] $die $edges]} {
+        if {[at_edge $x [expr {[$sbox yMin] + [$sbox getDY] / 2}] $vertical_edges]} {
           lappend points [format {["met5", %.3f, %.3f]} [expr {$x / 1000.0 + $inward}] $y]
         }
       }

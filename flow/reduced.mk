@@ -79,7 +79,8 @@ reduced-check: $(REDUCED_DIR)/placed.odb $(REDUCED_DIR)/final.def scripts/check_
 # Sign-off of the reduced revision and the project's own checks on its netlist
 REDUCED_CHECKS = CHECK_DIR=$(REDUCED_DIR)/checks CHECK_NETLIST=$(REDUCED_DIR)/final.v \
     CHECK_CHAINS=$(REDUCED_DIR)/scan_chains.txt CLOCK_DEF=$(REDUCED_DIR)/final.def \
-    CLOCK_SPEF=$(REDUCED_VIEW_DIR)/$(TOP)_%.spef
+    CLOCK_SPEF=$(REDUCED_VIEW_DIR)/$(TOP)_%.spef NOTCH_DEF=$(REDUCED_DIR)/final.def \
+    NOTCH_LEF=$(REDUCED_VIEW_DIR)/$(TOP).lef
 
 reduced-signoff: reduced
 	status=0; signoff run $(REDUCED_CONFIG) --out build/signoff/$(REDUCED) || status=$$?; \

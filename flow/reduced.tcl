@@ -11,16 +11,19 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # Measure the base's free area: the L core of the rows, less the notch and the macros
-set notch {}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {![$blockage isSoft] && [$box xMin] == 0 && [$box yMax] == [$die yMax]} {
-    set notch $box
+set notch_corner {}
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+    set notch_corner $point
   }
 }
-if {$notch eq ""} {
-  error "reduced: no notch blockage at the northwest corner of $base/final.odb"
+if {$notch_corner eq ""} {
+  error "reduced: the die of $base/final.odb has no notch corner"
 }
+lassign $notch_corner notch_x notch_y
+set notch_core_x [expr {$notch_x + [dbu $core_margin_x]}]
+set notch_core_y [expr {$notch_y - [dbu $core_margin_y]}]
 set rows_x0 [$die xMax]
 set rows_y0 [$die yMax]
 set rows_x1 0
@@ -34,7 +37,7 @@ foreach row [$block getRows] {
 }
 set dbu_per_um [$block getDbUnitsPerMicron]
 set core_height [expr {double($rows_y1 - $rows_y0) / $dbu_per_um}]
-set core_l [expr {double($rows_x1 - $rows_x0) * ($rows_y1 - $rows_y0) - double([$notch xMax] - $rows_x0) * ($rows_y1 - [$notch yMin])}]
+set core_l [expr {double($rows_x1 - $rows_x0) * ($rows_y1 - $rows_y0) - double($notch_core_x - $rows_x0) * ($rows_y1 - $notch_core_y)}]
 set macro_area 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -157,8 +160,25 @@ puts "reduced: [expr {$cells_before - [llength [$block getInsts]]}] buffers take
 set die_x [expr {[$die xMax] - $shift}]
 set core_x [expr {[$core xMax] - $shift}]
 
-$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] $die_x [$die yMax]]
-$block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] $core_x [$core yMax]]
+# Set the narrower L through the floorplan command. It makes rows of its own, so the base's rows
+# are put back in their place, to be cut below.
+set saved_rows [lmap row [$block getRows] {
+  list [$row getName] [$row getSite] [[$row getBBox] xMin] [[$row getBBox] yMin] [$row getOrient] [$row getSiteCount] [$row getSpacing]
+}]
+proc microns {args} {
+  return [lmap value $args {expr {$value / 1000.0}}]
+}
+initialize_floorplan -site $site \
+  -die_area [microns 0 0 $die_x 0 $die_x [$die yMax] $notch_x [$die yMax] $notch_x $notch_y 0 $notch_y] \
+  -core_area [microns [$core xMin] [$core yMin] $core_x [$core yMin] $core_x [$core yMax] \
+    $notch_core_x [$core yMax] $notch_core_x $notch_core_y [$core xMin] $notch_core_y]
+foreach row [$block getRows] {
+  odb::dbRow_destroy $row
+}
+foreach saved $saved_rows {
+  lassign $saved name row_site x y orient count step
+  odb::dbRow_create $block $name $row_site $x $y $orient HORIZONTAL $count $step
+}
 
 # Cut the rows at the new core edge; a piece under the tap row minimum goes, as in the floorplan
 set rows_cut 0

@@ -20,6 +20,8 @@ set notch_width [expr {0.28 / 0.48}]
 set notch_height 0.48
 set notch_area_max 0.28
 set core_margin_x 2.76
+# Notch of the frozen outline, width and height in um, which both revisions keep
+set notch_frozen {1092.96 899.24}
 set core_margin_y 2.72
 
 # Floorplan: utilization over the free area of the L core

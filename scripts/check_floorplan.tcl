@@ -33,30 +33,51 @@ proc overlaps {a b} {
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
-# Outline: a square with the notch at the northwest. The reduced revision (OUTLINE=reduced) gives
-# up a strip along the east edge, so its die is narrower than the square by the strip's width.
+# Outline: an L, the square less the notch at the northwest. The reduced revision (OUTLINE=reduced)
+# gives up a strip along the east edge, so its die is narrower than the square by the strip's width.
 set reduced [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "reduced"}]
 set die [$block getDieArea]
 set side [um [$die dy]]
 set width [um [$die dx]]
-if {$reduced} {
-  check [expr {[$die dx] < [$die dy] && [$die xMin] == 0 && [$die yMin] == 0}] [format "die is a square of %.2f um less an east strip, %.2f um wide" $side $width]
-} else {
-  check [expr {[$die dx] == [$die dy] && [$die xMin] == 0 && [$die yMin] == 0}] [format "die is a square of %.2f um" $side]
-}
-set notch {}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {![$blockage isSoft] && [$box xMin] == 0 && [$box yMax] == [$die yMax]} {
-    set notch $box
+set outline {}
+set source [open $::env(DEF_FILE)]
+while {[gets $source line] >= 0} {
+  if {[regexp {^DIEAREA (.*);} $line found points]} {
+    set outline [regexp -all -inline {\(\s*-?\d+\s+-?\d+\s*\)} $points]
+    set outline [lmap point $outline {string trim $point "( )"}]
+    set outline [lmap point $outline {regexp -all -inline {\S+} $point}]
+    break
   }
 }
-if {$notch eq ""} {
-  check 0 "notch has a hard placement blockage at the northwest corner"
+close $source
+set notch_corner {}
+if {[llength $outline] == 6} {
+  foreach point $outline {
+    lassign $point x y
+    if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+      set notch_corner $point
+    }
+  }
+}
+set l_shape 0
+if {$notch_corner ne ""} {
+  lassign $notch_corner corner_x corner_y
+  set expected [list [list 0 0] [list 0 $corner_y] [list $corner_x $corner_y] [list $corner_x [$die yMax]] \
+    [list [$die xMax] [$die yMax]] [list [$die xMax] 0]]
+  set l_shape [expr {[lsort $outline] eq [lsort $expected]}]
+}
+check $l_shape [format "die is an L with the notch at the northwest, outline %s" $outline]
+if {!$l_shape} {
   exit 1
 }
-set notch_x [expr {[um [$notch xMax]] - $core_margin_x}]
-set notch_y [expr {[um [$notch yMin]] + $core_margin_y}]
+if {$reduced} {
+  check [expr {[$die dx] < [$die dy]}] [format "die is a square of %.2f um less an east strip, %.2f um wide" $side $width]
+} else {
+  check [expr {[$die dx] == [$die dy]}] [format "die is a square of %.2f um" $side]
+}
+set notch_x [um $corner_x]
+set notch_y [um $corner_y]
+set notch [odb::new_Rect 0 [expr {$corner_y - round($core_margin_y * 1000)}] [expr {$corner_x + round($core_margin_x * 1000)}] [$die yMax]]
 set rows_in_notch 0
 set core_box {}
 foreach row [$block getRows] {
@@ -72,17 +93,6 @@ foreach row [$block getRows] {
   }
 }
 check [expr {$rows_in_notch == 0}] [format "notch %.2f x %.2f um holds no rows" $notch_x [expr {$side - $notch_y}]]
-set covered {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box xMin] == 0 && [$box yMax] == [$die yMax] && [um [$box xMax]] >= $notch_x - 0.6 && [um [$box yMin]] <= $notch_y + 0.6} {
-    lappend covered [[$box getTechLayer] getName]
-  }
-}
-foreach layer {met1 met2 met3 met4} {
-  check [expr {$layer in $covered}] "notch is obstructed on $layer"
-}
-
 # Macros by name, with their sides and keep-outs
 set macros {}
 foreach inst [$block getInsts] {

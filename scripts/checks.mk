@@ -109,6 +109,11 @@ check-bad-inputs:
 	$(call expect_failure,clock_tree_missing,the clock tree is not built:,$(CHECK_MAKE) clock-report CLOCK_DEF=$(PLACED_DEF) CLOCK_SPEF=$(BAD_DIR)/placed.spef)
 	tclsh tests/move_macro.tcl $(PLACED_DEF) $(BAD_DIR)/macro_moved.def u_delay.u_delay3.u_macro 20
 	$(call expect_failure,floorplan_macro_moved,check: FAIL,$(LAYOUT_ENV) DEF_FILE=$(BAD_DIR)/macro_moved.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl)
+	$(LAYOUT_ENV) ABSTRACT_FILE=$(BAD_DIR)/square_abstract.lef $(PNR_RUN) -log $(BAD_DIR)/square_abstract.log tests/square_abstract.tcl
+	$(call expect_failure,notch_abstract_square,notch-check: FAIL,$(CHECK_MAKE) notch-check NOTCH_LEF=$(BAD_DIR)/square_abstract.lef)
+	tclsh tests/move_macro.tcl $(PLACED_DEF) $(BAD_DIR)/macro_in_notch.def u_coef.u_coef_lo.u_macro -100
+	$(call expect_failure,notch_macro_inside,notch-check: FAIL,$(CHECK_MAKE) notch-check NOTCH_DEF=$(BAD_DIR)/macro_in_notch.def NOTCH_LEF=)
+	$(call expect_failure,notch_def_missing,notch-check: FAIL,$(CHECK_MAKE) notch-check NOTCH_DEF=$(BAD_DIR)/missing.def NOTCH_LEF=)
 	$(call expect_failure,run_timed_out,ran past its limit,tclsh scripts/simulate.tcl run $(BAD_DIR)/timed_out.log 2 "RUN PASS" -- sleep 30)
 	$(call expect_failure,run_crashed,simulator exit status 3,tclsh scripts/simulate.tcl run $(BAD_DIR)/crashed.log 60 "RUN PASS" -- sh -c 'echo RUN PASS; exit 3')
 	@echo "check-bad-inputs: pass, every bad input failed its check"

@@ -39,39 +39,39 @@ sources.VDD = [
   ["met5", 1.000, 935.830],
   ["met5", 1.000, 962.830],
   ["met5", 1.000, 98.830],
-  ["met5", 1095.060, 1016.830],
-  ["met5", 1095.060, 1043.830],
-  ["met5", 1095.060, 1070.830],
-  ["met5", 1095.060, 1097.830],
-  ["met5", 1095.060, 1124.830],
-  ["met5", 1095.060, 1151.830],
-  ["met5", 1095.060, 1178.830],
-  ["met5", 1095.060, 1205.830],
-  ["met5", 1095.060, 1232.830],
-  ["met5", 1095.060, 1259.830],
-  ["met5", 1095.060, 1286.830],
-  ["met5", 1095.060, 1313.830],
-  ["met5", 1095.060, 1340.830],
-  ["met5", 1095.060, 1367.830],
-  ["met5", 1095.060, 1394.830],
-  ["met5", 1095.060, 1421.830],
-  ["met5", 1095.060, 1448.830],
-  ["met5", 1095.060, 1475.830],
-  ["met5", 1095.060, 1502.830],
-  ["met5", 1095.060, 1529.830],
-  ["met5", 1095.060, 1556.830],
-  ["met5", 1095.060, 1583.830],
-  ["met5", 1095.060, 1610.830],
-  ["met5", 1095.060, 1637.830],
-  ["met5", 1095.060, 1664.830],
-  ["met5", 1095.060, 1691.830],
-  ["met5", 1095.060, 1718.830],
-  ["met5", 1095.060, 1745.830],
-  ["met5", 1095.060, 1772.830],
-  ["met5", 1095.060, 1799.830],
-  ["met5", 1095.060, 1826.830],
-  ["met5", 1095.060, 1853.830],
-  ["met5", 1095.060, 989.830],
+  ["met5", 1093.960, 1016.830],
+  ["met5", 1093.960, 1043.830],
+  ["met5", 1093.960, 1070.830],
+  ["met5", 1093.960, 1097.830],
+  ["met5", 1093.960, 1124.830],
+  ["met5", 1093.960, 1151.830],
+  ["met5", 1093.960, 1178.830],
+  ["met5", 1093.960, 1205.830],
+  ["met5", 1093.960, 1232.830],
+  ["met5", 1093.960, 1259.830],
+  ["met5", 1093.960, 1286.830],
+  ["met5", 1093.960, 1313.830],
+  ["met5", 1093.960, 1340.830],
+  ["met5", 1093.960, 1367.830],
+  ["met5", 1093.960, 1394.830],
+  ["met5", 1093.960, 1421.830],
+  ["met5", 1093.960, 1448.830],
+  ["met5", 1093.960, 1475.830],
+  ["met5", 1093.960, 1502.830],
+  ["met5", 1093.960, 1529.830],
+  ["met5", 1093.960, 1556.830],
+  ["met5", 1093.960, 1583.830],
+  ["met5", 1093.960, 1610.830],
+  ["met5", 1093.960, 1637.830],
+  ["met5", 1093.960, 1664.830],
+  ["met5", 1093.960, 1691.830],
+  ["met5", 1093.960, 1718.830],
+  ["met5", 1093.960, 1745.830],
+  ["met5", 1093.960, 1772.830],
+  ["met5", 1093.960, 1799.830],
+  ["met5", 1093.960, 1826.830],
+  ["met5", 1093.960, 1853.830],
+  ["met5", 1093.960, 989.830],
   ["met5", 1834.740, 1016.830],
   ["met5", 1834.740, 1043.830],
   ["met5", 1834.740, 1070.830],
@@ -183,40 +183,40 @@ sources.VSS = [
   ["met5", 1.000, 895.330],
   ["met5", 1.000, 922.330],
   ["met5", 1.000, 949.330],
-  ["met5", 1095.060, 1003.330],
-  ["met5", 1095.060, 1030.330],
-  ["met5", 1095.060, 1057.330],
-  ["met5", 1095.060, 1084.330],
-  ["met5", 1095.060, 1111.330],
-  ["met5", 1095.060, 1138.330],
-  ["met5", 1095.060, 1165.330],
-  ["met5", 1095.060, 1192.330],
-  ["met5", 1095.060, 1219.330],
-  ["met5", 1095.060, 1246.330],
-  ["met5", 1095.060, 1273.330],
-  ["met5", 1095.060, 1300.330],
-  ["met5", 1095.060, 1327.330],
-  ["met5", 1095.060, 1354.330],
-  ["met5", 1095.060, 1381.330],
-  ["met5", 1095.060, 1408.330],
-  ["met5", 1095.060, 1435.330],
-  ["met5", 1095.060, 1462.330],
-  ["met5", 1095.060, 1489.330],
-  ["met5", 1095.060, 1516.330],
-  ["met5", 1095.060, 1543.330],
-  ["met5", 1095.060, 1570.330],
-  ["met5", 1095.060, 1597.330],
-  ["met5", 1095.060, 1624.330],
-  ["met5", 1095.060, 1651.330],
-  ["met5", 1095.060, 1678.330],
-  ["met5", 1095.060, 1705.330],
-  ["met5", 1095.060, 1732.330],
-  ["met5", 1095.060, 1759.330],
-  ["met5", 1095.060, 1786.330],
-  ["met5", 1095.060, 1813.330],
-  ["met5", 1095.060, 1840.330],
-  ["met5", 1095.060, 1867.330],
-  ["met5", 1095.060, 976.330],
+  ["met5", 1093.960, 1003.330],
+  ["met5", 1093.960, 1030.330],
+  ["met5", 1093.960, 1057.330],
+  ["met5", 1093.960, 1084.330],
+  ["met5", 1093.960, 1111.330],
+  ["met5", 1093.960, 1138.330],
+  ["met5", 1093.960, 1165.330],
+  ["met5", 1093.960, 1192.330],
+  ["met5", 1093.960, 1219.330],
+  ["met5", 1093.960, 1246.330],
+  ["met5", 1093.960, 1273.330],
+  ["met5", 1093.960, 1300.330],
+  ["met5", 1093.960, 1327.330],
+  ["met5", 1093.960, 1354.330],
+  ["met5", 1093.960, 1381.330],
+  ["met5", 1093.960, 1408.330],
+  ["met5", 1093.960, 1435.330],
+  ["met5", 1093.960, 1462.330],
+  ["met5", 1093.960, 1489.330],
+  ["met5", 1093.960, 1516.330],
+  ["met5", 1093.960, 1543.330],
+  ["met5", 1093.960, 1570.330],
+  ["met5", 1093.960, 1597.330],
+  ["met5", 1093.960, 1624.330],
+  ["met5", 1093.960, 1651.330],
+  ["met5", 1093.960, 1678.330],
+  ["met5", 1093.960, 1705.330],
+  ["met5", 1093.960, 1732.330],
+  ["met5", 1093.960, 1759.330],
+  ["met5", 1093.960, 1786.330],
+  ["met5", 1093.960, 1813.330],
+  ["met5", 1093.960, 1840.330],
+  ["met5", 1093.960, 1867.330],
+  ["met5", 1093.960, 976.330],
   ["met5", 1834.740, 1003.330],
   ["met5", 1834.740, 1030.330],
   ["met5", 1834.740, 1057.330],
