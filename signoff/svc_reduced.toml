@@ -17,6 +17,20 @@ keep = ["logic", "pins", "pin_order"]
 except = ["trace_*"]
 reason = "the east edge moves west by the strip, and the trace_ pins on it move with it at the same heights"
 
+# targets of the reduced outline: its die at the strip's width, and 47% of the free area of the L,
+# within a point of the 44% / 0.93 = 47.3% that the strip gives the base's cells. The free area is
+# the core's bounding box less the notch's part of it (1,092.96 x 897.60 um) and the macros, as
+# scripts/check_floorplan.tcl measures it.
+[[goal]]
+figure = "die_area_um2"
+max = 3438342
+
+[[goal]]
+figure = "free_utilisation_pct"
+value = "100 * cell_area_um2 / (core_area_um2 - macro_area_um2 - 981040.9)"
+min = 46.3
+max = 48.3
+
 # modes
 [[mode]]
 name = "func"
