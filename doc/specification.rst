@@ -333,9 +333,11 @@ own scripts.
 Floorplan
 ---------
 
-The outline is a square of side S with a notch at the northwest corner, 0.48 S high and, as
-built, 0.583 S wide (0.28 S\ :sup:`2`), in which the sweep-control block sits. The core is the
-remaining L of about 0.72 S\ :sup:`2`. The macros decide the floorplan, since they take more than half of the core.
+The outline is an L: a square bounding box of side S less a notch at the northwest corner,
+0.48 S high and, as built, 0.583 S wide (0.28 S\ :sup:`2`), in which the sweep-control block sits.
+The die in the DEF, the GDS boundary and the abstract's footprint are this L, so the notch holds
+no cell, wire, pin or obstruction of the block. The core is the L inset by the core margins,
+about 0.72 S\ :sup:`2`. The macros decide the floorplan, since they take more than half of the core.
 
 ::
 
