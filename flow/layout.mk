@@ -85,12 +85,14 @@ $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(VIEW_DIR
 
 # Timing views and parasitics, one session a corner
 # The corners are sign-off's, each with the RC rules that it extracts with. The views are timed
-# from a copy of the functional SDC without the inputs' driving cell.
+# from a copy of the functional SDC without the inputs' driving cell. The router writes each model
+# under views/model/, and liberty_corner.tcl then gives it its corner's operating conditions.
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_RC_ss_100C_1v60 = max
 VIEW_RC_tt_025C_1v80 = nom
 VIEW_RC_ff_n40C_1v95 = min
 VIEW_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(VIEW_RC_$(1)).calibre
+VIEW_CELL_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
 VIEW_SDC_DIR = $(VIEW_DIR)/sdc
 VIEW_SDC = $(VIEW_SDC_DIR)/$(notdir $(SDC_FUNC))
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
@@ -105,10 +107,11 @@ $(VIEW_SDC): $(SDC_FUNC) $(VIEW_SDC_COMMON)
 	cp -f $(SDC_FUNC) $@
 	grep -v 'set_driving_cell' $(VIEW_SDC_COMMON) > $(@D)/$(notdir $(VIEW_SDC_COMMON))
 
-$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/final.odb flow/views.tcl $(VIEW_SDC) $(LAYOUT_TIMING)
-	$(LAYOUT_ENV) CORNER=$* CORNER_LIB_FILES="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$*.lib $(SRAM_RUN_LIBS)" \
+$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/final.odb flow/views.tcl scripts/liberty_corner.tcl $(VIEW_SDC) $(LAYOUT_TIMING)
+	$(LAYOUT_ENV) CORNER=$* CORNER_LIB_FILES="$(call VIEW_CELL_LIB,$*) $(SRAM_RUN_LIBS)" \
 	    RC_RULES=$(call VIEW_RC_RULES,$*) VIEW_SDC_FILE=$(VIEW_SDC) \
 	    $(PNR_RUN) -log $(LAYOUT_DIR)/views_$*.log flow/views.tcl
+	tclsh scripts/liberty_corner.tcl $(VIEW_DIR)/model/$(TOP)_$*.lib $(call VIEW_CELL_LIB,$*) $* $(VIEW_DIR)/$(TOP)_$*.lib
 
 # GDS, merged from the DEF and the kit's cell and SRAM layouts
 gds: $(LAYOUT_DIR)/final.gds

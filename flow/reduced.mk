@@ -58,10 +58,11 @@ REDUCED_VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(REDUCED_VIEW_DIR)/$(TOP)
 
 reduced-views: $(REDUCED_VIEW_DIR)/$(TOP).lef $(REDUCED_VIEW_LIBS) $(REDUCED_VIEW_SPEFS)
 
-$(REDUCED_VIEW_DIR)/$(TOP)_%.lib $(REDUCED_VIEW_DIR)/$(TOP)_%.spef: $(REDUCED_DIR)/final.odb flow/views.tcl $(VIEW_SDC) $(LAYOUT_TIMING)
-	$(REDUCED_ENV) CORNER=$* CORNER_LIB_FILES="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$*.lib $(SRAM_RUN_LIBS)" \
+$(REDUCED_VIEW_DIR)/$(TOP)_%.lib $(REDUCED_VIEW_DIR)/$(TOP)_%.spef: $(REDUCED_DIR)/final.odb flow/views.tcl scripts/liberty_corner.tcl $(VIEW_SDC) $(LAYOUT_TIMING)
+	$(REDUCED_ENV) CORNER=$* CORNER_LIB_FILES="$(call VIEW_CELL_LIB,$*) $(SRAM_RUN_LIBS)" \
 	    RC_RULES=$(call VIEW_RC_RULES,$*) VIEW_SDC_FILE=$(VIEW_SDC) \
 	    $(PNR_RUN) -log $(REDUCED_DIR)/views_$*.log flow/views.tcl
+	tclsh scripts/liberty_corner.tcl $(REDUCED_VIEW_DIR)/model/$(TOP)_$*.lib $(call VIEW_CELL_LIB,$*) $* $(REDUCED_VIEW_DIR)/$(TOP)_$*.lib
 
 # GDS
 $(REDUCED_DIR)/final.gds: $(REDUCED_DIR)/final.def flow/gds.py $(SRAM_RUN_LEFS)

@@ -8,6 +8,18 @@ foreach lib $::env(CORNER_LIB_FILES) {
   read_liberty $lib
 }
 
+# Refuse a session that holds another corner's cells.
+# With two corners loaded, a view takes the slow corner's delays at the fast one and hides hold misses.
+foreach lib [get_libs *] {
+  set name [get_name $lib]
+  if {[string match sky130_fd_sc_hd__* $name] && $name ne "sky130_fd_sc_hd__$corner"} {
+    error "views: $name is loaded in the session of $corner"
+  }
+}
+if {[llength [get_libs sky130_fd_sc_hd__$corner]] != 1} {
+  error "views: the cells of $corner are not loaded"
+}
+
 # Make the sign-off modes and the mode of the timing view, one scene each at this corner
 foreach mode {func shift view} {
   set_mode $mode
@@ -45,5 +57,6 @@ report_clock_skew -scenes func_$corner
 report_clock_skew -hold -scenes func_$corner
 report_check_types -scenes func_$corner -max_slew -max_capacitance -max_fanout -violators
 
-# Write the block's timing model of the functional mode
-write_timing_model -scene view_$corner -library_name ${design}_$corner $views/${design}_$corner.lib
+# Write the block's timing model of the functional mode; the make rule then writes in the corner's conditions
+file mkdir $views/model
+write_timing_model -scene view_$corner -library_name ${design}_$corner -cell_name $design $views/model/${design}_$corner.lib
