@@ -167,19 +167,8 @@ signoff: $(LAYOUT_FINAL)
 	$(MAKE) reduced-signoff || status=1; \
 	exit $$status
 
-# Hand-off views
-HANDOFF = $(BUILD)/handoff
-HANDOFF_SDC = $(addprefix $(HANDOFF)/,$(notdir $(SDC_FILES)))
-
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDC)
-	@test -n "$(HANDOFF_VIEWS)" || { echo "handoff: the layout flow names no views"; exit 1; }
-	@mkdir -p $(HANDOFF)
-	cp -f $(HANDOFF_VIEWS) $(HANDOFF)/
-	@ls -l $(HANDOFF)
-
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp -f $< $@
+# Hand-off views of both revisions
+include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -123,9 +123,8 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py $(SRAM_RUN_LEFS)
 	    -rd layouts="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)" \
 	    2>&1 | tee $(LAYOUT_DIR)/gds.log
 
-# Targets of sign-off and hand-off
+# Targets of sign-off; flow/handoff.mk lists those of the hand-off
 LAYOUT_FINAL = $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(SRAM_RUN_LEFS)
-HANDOFF_VIEWS = $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SPEFS)
 
 layout-check: $(LAYOUT_DIR)/placed.odb scripts/check_floorplan.tcl
 	$(LAYOUT_ENV) DEF_FILE=$(LAYOUT_DIR)/placed.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
