@@ -2,10 +2,130 @@ Integration notes
 =================
 
 ``svc`` is delivered as a flat hard block in two revisions, the base outline and a reduced one
-that leaves a strip along the east edge to the trace averager. Both have the same netlist, and
-each comes with its GDS, LEF, Liberty, netlist, SPEF and SDC. The outline is an L in a square of
-side S, and its notch at the northwest corner takes the sweep-control block. S and the layout
-are derived in :doc:`specification`.
+that leaves a strip along the east edge to the trace averager. Both have the same netlist and
+the same cell name, ``svc``. Its outline is an L in a square of side S, and the notch at the
+northwest corner takes the sweep-control block. S and the layout are derived in
+:doc:`specification`.
+
+Deliverables
+------------
+
+``make handoff`` writes each revision into a folder of its own, ``build/handoff/svc/`` and
+``build/handoff/svc_reduced/``. The file names are the same in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - content
+   * - ``svc.gds``
+     - the layout, with the kit's cells and the six SRAM macros merged in
+   * - ``svc.lef``
+     - the abstract: outline, pins, obstructions and the met5 supply straps
+   * - ``svc.v``
+     - the routed netlist, with scan stitched, taps and fill
+   * - ``svc_CORNER.lib``
+     - the timing view at each corner (``ss_100C_1v60``, ``tt_025C_1v80``, ``ff_n40C_1v95``)
+   * - ``svc_CORNER.spef``
+     - the parasitics at each corner, extracted with the kit's max, nominal and min rules
+   * - ``svc_func_CORNER.sdc``, ``svc_shift_CORNER.sdc``
+     - the block's constraints of each mode at each corner, which need no other file
+   * - ``power_sources.toml``
+     - the feed points where the chip grid meets the block's met5 straps
+   * - ``svc.sha256``
+     - the checksums of the files above
+
+Before it copies anything, ``make handoff`` times every view against the routed block and reads
+every SDC in a bare timer session (see `Timing views`_ and `Constraints`_). A failed check stops
+the hand-off. ``make handoff-bad-inputs`` shows each check failing on a bad input.
+
+Outline
+-------
+
+The outline is a six-corner L whose notch takes the northwest corner. Coordinates are in um from
+the block's southwest corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * -
+     - base
+     - reduced
+   * - bounding box (width by height)
+     - 1,873 by 1,873
+     - 1,835.74 by 1,873
+   * - notch (width by height)
+     - 1,092.96 by 899.24
+     - 1,092.96 by 899.24
+   * - notch's inner corner
+     - (1,092.96, 973.76)
+     - (1,092.96, 973.76)
+   * - corners, anticlockwise
+     - (0, 0), (1873, 0), (1873, 1873), (1092.96, 1873), (1092.96, 973.76), (0, 973.76)
+     - (0, 0), (1835.74, 0), (1835.74, 1873), (1092.96, 1873), (1092.96, 973.76), (0, 973.76)
+   * - area of the L (um2)
+     - 2,525,296
+     - 2,455,508
+
+The block's DEF ``DIEAREA`` and the LEF footprint become this L with the outline change that is
+under way. The layout of the present hand-off still has the bounding box as its ``DIEAREA`` and
+LEF ``SIZE``, and its LEF obstructs the whole bounding box on every layer up to met5, notch
+included. Until the L-shaped abstract replaces it, a placer that reads this LEF will not put the
+sweep-control block into the notch. Pins, straps and feed points do not move with that change.
+
+Pins and neighbours
+-------------------
+
+The pin order is set by ``flow/svc.pins``, one port or bus a line, in order along its edge. The
+west and east edges run from south to north, the north and south edges from west to east, and a
+bus is laid from bit 0 upwards. The notch's pins sit next to its inner corner. Pins on the west,
+east and notch east edges are on met3, and those on the north, south and notch south edges on
+met2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 14 32
+
+   * - edge
+     - ports, in order
+     - layer
+     - span (um)
+   * - west, below the notch
+     - ``adc_det0`` to ``adc_det3``, ``adc_ref_long_i``, ``adc_ref_long_q``, ``adc_ref_short_i``,
+       ``adc_ref_short_q``
+     - met3
+     - y 766.70 to 936.70
+   * - notch, south edge
+     - ``sweep_start``
+     - met2
+     - x 1,081.23
+   * - notch, east edge
+     - ``sweep_dir``
+     - met3
+     - y 986.34
+   * - north
+     - ``ahb_hsel``, ``ahb_hready``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hburst``,
+       ``ahb_hprot``, ``ahb_haddr``, ``ahb_hwdata``, ``ahb_hreadyout``, ``ahb_hresp``,
+       ``ahb_hrdata``
+     - met2
+     - x 1,629.55 to 1,786.87
+   * - east
+     - ``trace_point3`` to ``trace_point0``, ``trace_index``, ``trace_flags``, ``trace_valid``
+     - met3
+     - y 1,095.82 to 1,748.62
+   * - south
+     - ``scan_in``, ``sample_rst_n``, ``sample_clk``, ``scan_en``, ``test_mode``, ``fabric_clk``,
+       ``fabric_rst_n``, ``scan_out``
+     - met2
+     - x 898.15 to 932.19
+
+The neighbours are the ADC capture on the west, the sweep control in the notch, the AHB fabric
+on the north, the trace averager on the east, and the clock, reset and test distribution on the
+south. Each pin's exact place is in the LEF of its revision. Every pin is at the same place in
+both revisions, except that the east pins lie on the reduced revision's east edge
+(x = 1,835.74) at the same heights.
 
 Clocks and resets
 -----------------
@@ -28,7 +148,10 @@ Clocks and resets
        block uses it as the AHB system reset without a release synchroniser and times its
        recovery and removal.
 
-Both clocks must run during a reset of either domain.
+Both clocks must run during a reset of either domain. The two resets need no order: either may
+come first, and they may overlap or coincide. The reset simulation (``make reset-sim``) runs with
+the fabric reset leading the sample reset by 60 ns, with both together, and with the fabric
+reset 30 ns behind. :doc:`interface` gives what each reset clears.
 
 The block takes ``sweep_start`` from the third ``sample_clk`` edge after ``sample_rst_n`` rises,
 and a pulse before that edge is lost together with its sweep. The edges count from the first one
@@ -39,36 +162,73 @@ without regard to ``sample_clk``, send no ``sweep_start`` before the fourth edge
 the same cycle, and they follow that stream's skew (``REF_SKEW`` bits 3:0). Drive them so that
 they arrive with ``adc_ref_short_i``'s samples, whatever the other skews are.
 
-Pins and neighbours
--------------------
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+Balance the chip's clock tree against the insertion delay below, which is the mean latency from
+the block's clock pin to its registers' clock pins, without derates. Skew is the spread of the
+registers' latencies. The six SRAMs are on the ``sample_clk`` tree, and their latencies, which
+rest on the macros' typical view at every corner, are estimates. The figures come from
+``make clock-report`` on the layouts of commit 4a4d59e in the hand-off build, and will be
+replaced by those of the release run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 16 16 17 17 17 17
 
-   * - edge
-     - ports
-     - neighbour
-   * - west, below the notch
-     - ``adc_ref_short_i`` to ``adc_det3``
-     - ADC capture
-   * - notch, south edge
-     - ``sweep_start``
-     - sweep control
-   * - notch, east edge
-     - ``sweep_dir``
-     - sweep control
-   * - north
-     - ``ahb_``
-     - AHB fabric
-   * - east
-     - ``trace_``
-     - trace averager
-   * - south
-     - clocks, resets, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - clock, reset and test distribution
+   * - corner
+     - clock
+     - base, mean (ns)
+     - base, skew (ns)
+     - reduced, mean (ns)
+     - reduced, skew (ns)
+   * - ss_100C_1v60
+     - ``sample_clk``
+     - 3.292
+     - 0.245
+     - 2.851
+     - 0.274
+   * - ss_100C_1v60
+     - ``fabric_clk``
+     - 3.347
+     - 0.043
+     - 3.044
+     - 0.032
+   * - tt_025C_1v80
+     - ``sample_clk``
+     - 1.827
+     - 0.166
+     - 1.590
+     - 0.148
+   * - tt_025C_1v80
+     - ``fabric_clk``
+     - 1.947
+     - 0.034
+     - 1.770
+     - 0.026
+   * - ff_n40C_1v95
+     - ``sample_clk``
+     - 1.227
+     - 0.131
+     - 1.074
+     - 0.111
+   * - ff_n40C_1v95
+     - ``fabric_clk``
+     - 1.310
+     - 0.022
+     - 1.195
+     - 0.018
+   * - ss_100C_1v60
+     - ``sample_clk`` at the SRAMs
+     - 3.273 (estimate)
+     - 0.237
+     - 2.814 (estimate)
+     - 0.249
 
-The pin positions are in the LEF of each revision.
+``sample_clk`` has 6,292 registers and ``fabric_clk`` 268. Note that the reduced revision's trees
+are 0.3 to 0.45 ns shorter at ss than the base's, so a chip tree balanced for one revision must be
+balanced again for the other. In the shift mode the tester drives one clock into both pins, and
+the two trees then differ by the gap between their means.
 
 Port budgets
 ------------
@@ -81,7 +241,7 @@ within its budget.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 16 18 34
+   :widths: 26 8 16 16 34
 
    * - ports
      - dir
@@ -98,7 +258,7 @@ within its budget.
      - ``sample_clk``
      - 4.4 ns
      - 6.7 ns of 11.1 ns
-   * - ``ahb_``
+   * - ``ahb_``, ``fabric_rst_n``
      - in
      - ``fabric_clk``
      - 10 ns
@@ -113,39 +273,201 @@ within its budget.
      - ``sample_clk``
      - 4.4 ns
      - 6.7 ns of 11.1 ns
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - in, out
+     - ``sample_clk``
+     - 2.0 ns
+     - 9.1 ns of 11.1 ns
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - in, out
+     - ``fabric_clk``
+     - 2.0 ns
+     - 18 ns of 20 ns
+   * - every other port in the shift mode
+     - in, out
+     - shift clock
+     - 10 ns
+     - 30 ns of 40 ns
+
+Each external delay counts from the mean arrival of its clock at the block's registers, not
+from the clock pin, so your side of an interface gets the block's insertion delay as well. In
+the block's own SDC a sign-off helper finds that arrival on the layout. The hand-off SDCs write
+it in as numbers instead, taken from the register nearest the mean, with the early and late
+arrival that the 5% derates give it. ``sample_rst_n`` has no budget: the block bounds every path
+from it to one sample period and checks no hold there.
+
+Constraints
+-----------
+
+Each hand-off SDC holds one mode at one corner and needs no other file. It is written by
+``scripts/handoff_sdc.tcl`` from ``constraints/svc_func.sdc`` or ``constraints/svc_shift.sdc`` and
+the common file they source, with the clock arrivals of the revision's routed netlist at that
+corner, and its header says so. The functional mode holds ``scan_en`` and ``test_mode`` at 0, and
+the shift mode holds both at 1. Read the SDC of the corner that your session times, with the
+clocks propagated. The hand-off check reads each of them in ``sta`` in a session that may source
+no file, and fails on any error or warning.
+
+The reference arrivals written into the SDCs are these (ns, early and late).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - corner
+     - clock
+     - base
+     - reduced
+   * - ss_100C_1v60
+     - ``sample_clk``
+     - 3.127, 3.456
+     - 2.709, 2.994
+   * - ss_100C_1v60
+     - ``fabric_clk``
+     - 3.176, 3.510
+     - 2.892, 3.197
+   * - ss_100C_1v60
+     - shift clock
+     - 3.129, 3.458
+     - 2.716, 3.002
+   * - tt_025C_1v80
+     - ``sample_clk``
+     - 1.735, 1.918
+     - 1.511, 1.670
+   * - tt_025C_1v80
+     - ``fabric_clk``
+     - 1.849, 2.044
+     - 1.681, 1.858
+   * - tt_025C_1v80
+     - shift clock
+     - 1.740, 1.923
+     - 1.518, 1.678
+   * - ff_n40C_1v95
+     - ``sample_clk``
+     - 1.165, 1.288
+     - 1.020, 1.128
+   * - ff_n40C_1v95
+     - ``fabric_clk``
+     - 1.244, 1.375
+     - 1.136, 1.255
+   * - ff_n40C_1v95
+     - shift clock
+     - 1.169, 1.292
+     - 1.025, 1.133
+
+Timing views
+------------
+
+Each Liberty view is the functional mode of one revision at one corner, written by the router in
+a session that loads only that corner's cells, with the SRAMs' typical view. Its library is
+named after the corner (``svc_ss_100C_1v60`` and so on), and ``scripts/liberty_corner.tcl``
+writes in the corner's process, voltage and temperature from the kit's cell library, with an
+``operating_conditions`` group as the default. The inputs carry setup and hold arcs against their
+clock pin, the outputs clock-to-output arcs, and the clock pins their pulse-width and period
+checks. The arcs include the clock tree.
+
+The views were written without the inputs' driving cell, so that its delay is not counted twice.
+The clock-to-output arcs are written without derates, while the inputs' setup and hold arcs
+already hold the block's 5% derates. Give the ``svc`` instance cell derates of 0.95 early and
+1.05 late, as the block's SDC sets them for the whole design.
+
+The hand-off check times each view in a wrapper with the hand-off SDC of its corner and compares
+every port's setup and hold slack with the routed block's at that corner (netlist, SPEF and the
+project's SDC, timed as sign-off times it). It fails where they differ by more than 30 ps. The
+run of commit 27fb8c8 passed on every corner of both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - corner
+     - base, largest difference
+     - reduced, largest difference
+   * - ss_100C_1v60
+     - 13 ps (setup, ``adc_det3[7]``)
+     - 24 ps (hold, ``sweep_dir``)
+   * - tt_025C_1v80
+     - 9 ps (setup, ``sweep_dir``)
+     - 15 ps (hold, ``sweep_dir``)
+   * - ff_n40C_1v95
+     - 8 ps (hold, ``ahb_htrans[1]``)
+     - 10 ps (hold, ``sweep_dir``)
+
+The ``ff_n40C_1v95`` view timed at ``ss_100C_1v60`` missed the block by up to 5.7 ns and failed
+the check, as it should.
+
+The views hold no path exceptions. These matter at the boundary:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - constraint of the block
+     - in the views, and what you must do
+   * - ``set_max_delay`` one sample period from ``sample_rst_n``, without clock latency, and
+       ``set_false_path -hold`` from it
+     - The pin has no hold arc. Its setup arcs are the synchronisers' recovery against the clock
+       pin, about 3 ns looser than the block's own bound at ss, and carry no requirement of the
+       block. Treat ``sample_rst_n`` as an asynchronous input (``set_false_path -to`` the pin).
+   * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
+     - Neither pin has an arc, and the block times neither, since every mode holds both
+       constant. Hold both at 0 in operation, and change them only while the clocks are
+       stopped.
+   * - crossings between ``sample_clk`` and ``fabric_clk`` (``-from`` one clock ``-to`` the other)
+     - Left out by the router, which takes no exception with ``-to``. No path from or to a port
+       crosses the clocks, so no arc changes.
+
+``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]`` reach no register and have no arcs. The
+views model the functional mode alone. For the shift mode, time the block flat with its netlist,
+SPEF and ``svc_shift_CORNER.sdc``.
+
+The SRAM macros have a typical view only (tt, 25 C, 1.8 V), which serves every corner with a
+10% derate either way. Every figure here that rests on paths through the SRAMs or on their clock
+pins is an estimate, at ss and ff in particular.
 
 Power
 -----
 
-Met5 belongs to the chip grid. Over the block it carries only horizontal supply straps at the
-chip grid's pitch, which the chip grid continues at the block's edges, and the block routes its
-signals on met1 to met4. The straps are 1.6 um wide at a pitch of 27.0 um for each rail, with the
-VDD and VSS straps 13.5 um apart, and the chip grid must meet them at the same pitch and offset
-(``flow/settings.tcl`` holds both). Four more straps lie over the delay macros' ring rows and end
-at the block's edges like the others.
+Met5 belongs to the chip grid. Over the block it carries only horizontal supply straps, which
+the chip grid continues at the block's edges, and the block routes its signals on met1 to met4.
+The straps below are drawn by ``flow/pdn.tcl`` with the widths and pitch of
+``flow/settings.tcl``. Heights are strap centres from the block's south edge.
 
-The feed points are where the chip grid meets the block, at the ends of the met5 straps on the
-west edge, the notch's east edge and the east edge. The block's static drop of 3% of the supply
-on each rail is counted from these points, so the drop of the chip grid up to them comes on top
-and is the chip's share. The six macros count 42 mW of the block's power, and sign-off adds the
-cells' power from the activity of the workload run.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
 
-Reduced revision
-----------------
+   * -
+     - VSS
+     - VDD
+   * - width
+     - 1.6 um
+     - 1.6 um
+   * - pitch
+     - 27.0 um
+     - 27.0 um
+   * - first and last strap
+     - 4.33 um, 1,867.33 um
+     - 17.83 um, 1,853.83 um
+   * - straps at the pitch
+     - 70
+     - 69
+   * - straps over the delay macros' ring rows
+     - 36.38 um, 715.02 um
+     - 39.78 um, 711.62 um
 
-The trace averager's long-sweep option needs a strip along the whole east edge, equal to 7% of
-the block's free area. As built, the strip is 81 sites or 37.26 um wide, and the reduced
-outline is 1,835.74 by 1,873 um. The reduced revision gives up that strip
-and is otherwise the same block:
+The VDD and VSS straps are 13.5 um apart. The four straps over the ring rows lie off the pitch
+and end at the block's edges like the others. Below the notch (under y = 973.76 um) every strap
+runs from the west edge to the east edge, the last at y = 962.83 um. Above it, from
+y = 976.33 um, the straps start at x = 1,094.06 um, 1.1 um east of the notch's east edge, and run
+to the east edge. Join the chip grid's met5 straps to
+every strap end, at the same heights, on the west edge, the notch's east edge and the east edge.
+These ends are the block's feed points, 142 on VDD and 144 on VSS, listed in each revision's
+``power_sources.toml``.
 
-- its netlist is equivalent to the base's,
-- every pin on the west, north and south edges and on the notch stays exactly where it is,
-- the east pins keep their order along the new east edge,
-- the north and south edges are shorter by the strip's width, and none of their pins lies in
-  the strip,
-- every target of the base is met.
-
-The east feed points move with the east edge.
+The block's static drop of 3% of the supply on each rail is counted from the feed points, so the
+drop of the chip grid up to them comes on top and is the chip's share. The six macros count
+42 mW of the block's power, and sign-off adds the cells' power from the activity of the workload
+run.
 
 Scan
 ----
@@ -171,8 +493,43 @@ Scan
      - out
      - chain outputs
 
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - chains
+     - clock
+     - flip-flops
+   * - 0 to 14
+     - ``sample_clk``
+     - 419 or 420 each, 6,292 in all
+   * - 15
+     - ``fabric_clk``
+     - 268
+
 Hold ``scan_en`` and ``test_mode`` at 0 in operation. To shift, set both to 1 and drive the
-25 MHz shift clock on ``sample_clk`` and ``fabric_clk``. There are 16 chains of about equal
-length. One of them holds the fabric domain alone, so no chain crosses a clock domain. Hold
-``fabric_rst_n`` high while you shift, because the fabric domain's flip-flops reset
-asynchronously.
+25 MHz shift clock on ``sample_clk`` and ``fabric_clk``. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``, and no chain crosses a clock domain. Hold ``fabric_rst_n`` high while you shift,
+because the fabric domain's flip-flops reset asynchronously. The chains are the same in both
+revisions. ``make scan-sim`` shifts through every chain of the routed netlist. No capture
+patterns were run.
+
+Reduced revision
+----------------
+
+The trace averager's long-sweep option needs a strip along the whole east edge, equal to 7% of
+the block's free area. As built, the strip is 81 sites or 37.26 um wide, and the reduced
+outline is 1,835.74 by 1,873 um. The reduced revision gives up that strip and is otherwise the
+same block:
+
+- its netlist is equivalent to the base's,
+- every pin on the west, north and south edges and on the notch stays exactly where it is,
+- the east pins keep their order and heights along the new east edge,
+- the north and south edges are shorter by the strip's width, and none of their pins lies in
+  the strip,
+- every target of the base is met.
+
+What you must take from the reduced revision's own folder: its LEF and GDS, its views, whose
+arcs and clock insertion delay differ from the base's (see `Clock insertion delay`_), its SPEF,
+and its SDCs, whose reference arrivals are its own. The east feed points move with the east edge
+to x = 1,835.74 um.

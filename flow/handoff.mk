@@ -25,7 +25,7 @@ HANDOFF_VIEW_TOLERANCE = 0.030
 define handoff_revision
 HANDOFF_DIR_$(1) = $(HANDOFF_ROOT)/$(1)
 HANDOFF_SDCS_$(1) = $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(VIEW_CORNERS),$(2)/views/$(TOP)_$$(mode)_$$(corner).sdc))
-HANDOFF_FILES_$(1) = $(2)/final.gds $(2)/views/$(TOP).lef $(2)/final.v \
+HANDOFF_FILES_$(1) = $(2)/final.gds $(2)/views/$(TOP).lef $(2)/final.v $(2)/power_sources.toml \
     $$(foreach corner,$(VIEW_CORNERS),$(2)/views/$(TOP)_$$(corner).lib $(2)/views/$(TOP)_$$(corner).spef) $$(HANDOFF_SDCS_$(1))
 HANDOFF_OK_$(1) = $$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECKS)/$(1)/views_$$(corner).ok) \
     $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECKS)/$(1)/sdc_$$(mode)_$$(corner).ok))
@@ -68,7 +68,7 @@ $(HANDOFF_ROOT)/$(1)/$(TOP).sha256: $$(HANDOFF_FILES_$(1)) $$(HANDOFF_OK_$(1))
 	cp -f $(2)/final.gds $(HANDOFF_ROOT)/$(1)/$(TOP).gds
 	cp -f $(2)/final.v $(HANDOFF_ROOT)/$(1)/$(TOP).v
 	cp -f $$(filter-out $(2)/final.%,$$(HANDOFF_FILES_$(1))) $(HANDOFF_ROOT)/$(1)/
-	cd $(HANDOFF_ROOT)/$(1) && sha256sum $(TOP).* $(TOP)_* > $(TOP).sha256.tmp && mv -f $(TOP).sha256.tmp $(TOP).sha256
+	cd $(HANDOFF_ROOT)/$(1) && sha256sum $(TOP).* $(TOP)_* power_sources.toml > $(TOP).sha256.tmp && mv -f $(TOP).sha256.tmp $(TOP).sha256
 	@echo "handoff: $(1): $$$$(ls $(HANDOFF_ROOT)/$(1) | wc -l) files in $(HANDOFF_ROOT)/$(1)"
 endef
 
