@@ -23,7 +23,6 @@ HANDOFF_VIEW_TOLERANCE = 0.030
 
 # Each revision's folder, its views, standalone SDC and checks
 define handoff_revision
-HANDOFF_DIR_$(1) = $(HANDOFF_ROOT)/$(1)
 HANDOFF_SDCS_$(1) = $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(VIEW_CORNERS),$(2)/views/$(TOP)_$$(mode)_$$(corner).sdc))
 HANDOFF_FILES_$(1) = $(2)/final.gds $(2)/views/$(TOP).lef $(2)/final.v $(2)/power_sources.toml \
     $$(foreach corner,$(VIEW_CORNERS),$(2)/views/$(TOP)_$$(corner).lib $(2)/views/$(TOP)_$$(corner).spef) $$(HANDOFF_SDCS_$(1))
@@ -76,7 +75,7 @@ endef
 define handoff_sdc
 	CORNER=$(3) MODE=$(2) TOP=$(TOP) NETLIST=$(1)/final.v SPEF_FILE=$(1)/views/$(TOP)_$(3).spef \
 	    LIB_FILES="$(call HANDOFF_LIBS,$(3))" SDC_FILE=constraints/$(TOP)_$(2).sdc OUTPUT_FILE=$@ \
-	    SOURCE_NOTE="$(1)/final.v (sha256 $$(sha256sum $(1)/final.v | cut -c1-12))" \
+	    SOURCE_NOTE="the routed netlist $(TOP).v of $(notdir $(1)) (sha256 $$(sha256sum $(1)/final.v | cut -c1-12))" \
 	    $(STA_RUN) scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1; \
 	    status=$$?; grep '^handoff-sdc:' $(@:.sdc=.log) || tail -n 5 $(@:.sdc=.log); exit $$status
 endef
