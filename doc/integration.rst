@@ -373,7 +373,7 @@ already hold the block's 5% derates. Give the ``svc`` instance cell derates of 0
 The hand-off check times each view in a wrapper with the hand-off SDC of its corner and compares
 every port's setup and hold slack with the routed block's at that corner (netlist, SPEF and the
 project's SDC, timed as sign-off times it). It fails where they differ by more than 30 ps. The
-run of commit 27fb8c8 passed on every corner of both revisions.
+run of ``make handoff`` at commit 05bcb63 passed on every corner of both revisions.
 
 .. list-table::
    :header-rows: 1

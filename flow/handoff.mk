@@ -125,14 +125,23 @@ define handoff_expect_failure
 	echo "handoff-bad-inputs:   failed as it should: $$(grep -F -m 1 -- '$(2)' $(HANDOFF_BAD)/$(1).log | sed 's/^ *//')"
 endef
 
+# A view session with the fast corner's cells loaded beside the slow one's, in a folder of its own
+HANDOFF_TWO_CORNERS = $(LAYOUT_ENV) RESULTS=$(HANDOFF_BAD)/session CORNER=$(HANDOFF_BAD_CORNER) \
+    CORNER_LIB_FILES="$(call HANDOFF_LIBS,$(HANDOFF_BAD_CORNER)) $(call VIEW_CELL_LIB,$(HANDOFF_BAD_VIEW_CORNER))" \
+    RC_RULES=$(call VIEW_RC_RULES,$(HANDOFF_BAD_CORNER)) VIEW_SDC_FILE=$(VIEW_SDC) \
+    $(PNR_RUN) -log $(HANDOFF_BAD)/session/views.log flow/views.tcl
+
 handoff-bad-inputs: $(HANDOFF_BAD_BLOCK) $(HANDOFF_BAD_SDC) $(VIEW_DIR)/$(TOP)_$(HANDOFF_BAD_VIEW_CORNER).lib
 	@mkdir -p $(HANDOFF_BAD)
 	$(call handoff_view_slacks,$(VIEW_DIR)/$(TOP)_$(HANDOFF_BAD_VIEW_CORNER).lib,$(HANDOFF_BAD_SDC),$(HANDOFF_BAD_CORNER),$(HANDOFF_BAD)/view_other_corner.txt,$(LAYOUT_DIR)/final.v)
 	sed 's/get_ports adc_\*/get_ports adc_sample_*/' $(HANDOFF_BAD_SDC) > $(HANDOFF_BAD)/unknown_port.sdc
+	mkdir -p $(HANDOFF_BAD)/session
+	ln -sf $(abspath $(LAYOUT_DIR)/final.odb) $(HANDOFF_BAD)/session/final.odb
 	$(call handoff_expect_failure,view_other_corner,port slacks differ from,tclsh scripts/compare_slacks.tcl $(HANDOFF_BAD_BLOCK) $(HANDOFF_BAD)/view_other_corner.txt $(HANDOFF_VIEW_TOLERANCE) "$(HANDOFF_BAD_VIEW_CORNER) view at $(HANDOFF_BAD_CORNER)")
 	$(call handoff_expect_failure,view_missing,does not exist,$(call handoff_view_command,$(HANDOFF_BAD)/missing.lib,$(HANDOFF_BAD_SDC),$(HANDOFF_BAD_CORNER),$(HANDOFF_BAD)/view_missing.txt,$(LAYOUT_DIR)/final.v))
 	$(call handoff_expect_failure,table_unparsed,is not a port entry,tclsh scripts/compare_slacks.tcl $(HANDOFF_BAD_BLOCK) tests/cases/port_slacks_unparsed.txt $(HANDOFF_VIEW_TOLERANCE) unparsed)
 	$(call handoff_expect_failure,sdc_with_helper,the SDC sources,$(call handoff_sdc_command,$(LAYOUT_DIR),func,$(HANDOFF_BAD_CORNER),$(SDC_FUNC)))
 	$(call handoff_expect_failure,sdc_unknown_port,gave: Warning,$(call handoff_sdc_command,$(LAYOUT_DIR),func,$(HANDOFF_BAD_CORNER),$(HANDOFF_BAD)/unknown_port.sdc))
+	$(call handoff_expect_failure,view_two_corners,is loaded in the session of,$(HANDOFF_TWO_CORNERS))
 	$(call handoff_expect_failure,liberty_wrong_corner,has no operating conditions named,tclsh scripts/liberty_corner.tcl $(VIEW_DIR)/model/$(TOP)_$(HANDOFF_BAD_CORNER).lib $(call VIEW_CELL_LIB,$(HANDOFF_BAD_VIEW_CORNER)) $(HANDOFF_BAD_CORNER) $(HANDOFF_BAD)/wrong_corner.lib)
 	@echo "handoff-bad-inputs: pass, every bad input failed its check"
