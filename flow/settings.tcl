@@ -82,10 +82,15 @@ set scan_out_buffer sky130_fd_sc_hd__buf_2
 # Sign-off holds the port registers near the trees' mean arrival, so the skew is bounded. The tree
 # builder keeps part of the limit back for legalizing and routing.
 set clock_max_skew 0.10
-# The fabric tree is delayed to the sample tree's mean at the slow corner, so that the shift
-# mode, which drives both ports from one clock, sees one balanced tree.
-set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_4}
-set clock_balance_tolerance 0.03
+# Wire capacitance of the trunk layers (pF/um) while the trees are built and balanced. The platform
+# prices met4 at 0.69 of met3, but the routed clock nets of the base extract at 1.99e-4 on met3 and
+# 1.94e-4 on met4 at ss (0.97 of met3 at every corner), so branches with long met4 trunks came out
+# up to 0.3 ns late.
+set clock_layer_capacitance {met3 1.99e-4 met4 1.94e-4}
+# The fabric tree is delayed to the sample tree's mean at the slow and the fast corner, so that the
+# shift mode, which drives both ports from one clock, sees one balanced tree.
+set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_4}
+set clock_balance_tolerance 0.01
 set clock_balance_clocks {sample_clk fabric_clk}
 
 # Timing repair
