@@ -16,8 +16,21 @@ global_connect
 legalize
 
 # Report the scan enable tree
+# Buffers and inverters are told by their Liberty function and followed through whichever output
+# pin they have, since the kit's names and pins vary (bufinv is an inverter that drives Y).
+proc copy_kind {master_name} {
+  foreach lib_cell [get_lib_cells -quiet */$master_name] {
+    if {[$lib_cell is_buffer]} {
+      return buffers
+    }
+    if {[$lib_cell is_inverter]} {
+      return inverters
+    }
+  }
+  return {}
+}
 set block [ord::get_db_block]
-set scan_buffers 0
+set scan_cells [dict create buffers 0 inverters 0]
 set scan_levels 0
 set front [list [[$block findBTerm scan_en] getNet]]
 while {[llength $front] > 0} {
@@ -25,15 +38,23 @@ while {[llength $front] > 0} {
   set next {}
   foreach net $front {
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match {*__*buf*} [[[$iterm getInst] getMaster] getName]]} {
-        incr scan_buffers
-        lappend next [[[$iterm getInst] findITerm X] getNet]
+      set inst [$iterm getInst]
+      set kind [copy_kind [[$inst getMaster] getName]]
+      if {![$iterm isInputSignal] || $kind eq {}} {
+        continue
+      }
+      dict incr scan_cells $kind
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
       }
     }
   }
   set front $next
 }
-puts "repair: scan_en tree of $scan_buffers buffers in [expr {$scan_levels - 1}] levels"
+puts [format "repair: scan_en tree of %d buffers and %d inverters in %d levels" \
+  [dict get $scan_cells buffers] [dict get $scan_cells inverters] [expr {$scan_levels - 1}]]
 
 # Report the repaired design
 estimate_parasitics -placement
