@@ -24,7 +24,11 @@ RESET_LEADS = 0 60 -30
 CLOCK_DEF ?= $(BUILD)/final.def
 CLOCK_SPEF ?= $(BUILD)/views/$(TOP)_%.spef
 CLOCK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-CLOCK_NAMES = sample_clk fabric_clk
+CLOCK_MODES = func shift
+CLOCK_SDC_func = $(SDC_FUNC)
+CLOCK_SDC_shift = $(SDC_SHIFT)
+CLOCK_NAMES_func = sample_clk fabric_clk
+CLOCK_NAMES_shift = shift_clk
 CLOCK_FANOUT_LIMIT = 64
 CLOCK_REPORT = $(CHECK_DIR)/clock_report.txt
 CLOCK_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
@@ -56,20 +60,23 @@ reset-sim:
 	if [ $$status -ne 0 ]; then echo "reset-sim: FAIL"; else echo "reset-sim: pass"; fi; \
 	exit $$status
 
-# Skew and insertion delay of the routed tree at each corner
+# Skew and insertion delay of the routed tree in each mode at each corner
 clock-report:
 	@test -f $(CLOCK_DEF) || { echo "clock-report: FAIL, $(CLOCK_DEF) does not exist: the clock tree is not built yet, and a placed design with ideal clocks has no tree to measure"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
-	@printf '%-14s %-11s %-9s %5s %7s %7s %7s %7s\n' corner clock sinks count min mean max skew > $(CLOCK_REPORT)
-	@for corner in $(CLOCK_CORNERS); do \
-	    echo "clock-report: $$corner"; \
-	    CORNER=$$corner LEF_FILES="$(CLOCK_LEFS)" DEF_FILE=$(CLOCK_DEF) SPEF_FILE=$(subst %,$$corner,$(CLOCK_SPEF)) \
-	        LIB_FILES="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" SDC_FILE=$(SDC_FUNC) \
-	        CLOCKS="$(CLOCK_NAMES)" FANOUT_LIMIT=$(CLOCK_FANOUT_LIMIT) REPORT_FILE=$(CLOCK_REPORT) \
-	        timeout --kill-after=10 $(CHECK_SECONDS) $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) \
-	        -log $(CHECK_DIR)/clock_report_$$corner.log scripts/clock_report.tcl | grep --line-buffered '^clock-report:' \
-	        || { grep -q 'FAIL' $(CHECK_DIR)/clock_report_$$corner.log || tail -n 5 $(CHECK_DIR)/clock_report_$$corner.log; \
-	             echo "clock-report: FAIL at $$corner"; exit 1; }; \
+	@printf '%-6s %-14s %-11s %-9s %5s %7s %7s %7s %7s\n' mode corner clock sinks count min mean max skew > $(CLOCK_REPORT)
+	@for mode in $(CLOCK_MODES); do \
+	    case $$mode in func) sdc=$(CLOCK_SDC_func); clocks="$(CLOCK_NAMES_func)";; shift) sdc=$(CLOCK_SDC_shift); clocks="$(CLOCK_NAMES_shift)";; esac; \
+	    for corner in $(CLOCK_CORNERS); do \
+	        echo "clock-report: $$mode $$corner"; \
+	        MODE=$$mode CORNER=$$corner LEF_FILES="$(CLOCK_LEFS)" DEF_FILE=$(CLOCK_DEF) SPEF_FILE=$(subst %,$$corner,$(CLOCK_SPEF)) \
+	            LIB_FILES="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" SDC_FILE=$$sdc \
+	            CLOCKS="$$clocks" FANOUT_LIMIT=$(CLOCK_FANOUT_LIMIT) REPORT_FILE=$(CLOCK_REPORT) \
+	            timeout --kill-after=10 $(CHECK_SECONDS) $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) \
+	            -log $(CHECK_DIR)/clock_report_$${mode}_$$corner.log scripts/clock_report.tcl | grep --line-buffered '^clock-report:' \
+	            || { grep -q 'FAIL' $(CHECK_DIR)/clock_report_$${mode}_$$corner.log || tail -n 5 $(CHECK_DIR)/clock_report_$${mode}_$$corner.log; \
+	                 echo "clock-report: FAIL in $$mode at $$corner"; exit 1; }; \
+	    done; \
 	done
 	@echo "clock-report: latency in ns at register and macro clock pins without derates, skew is max - min"
 	@echo "clock-report: the SRAM clock pins take the typical view at every corner"
@@ -107,6 +114,7 @@ check-bad-inputs:
 	$(call expect_failure,reset_fabric_unreset,ahb_hreadyout is unknown,$(CHECK_MAKE) reset-sim CHECK_NETLIST=$(BAD_DIR)/fabric_unreset.v RESET_LEADS=0)
 	$(call expect_failure,clock_design_missing,the clock tree is not built yet,$(CHECK_MAKE) clock-report CLOCK_DEF=$(BAD_DIR)/missing.def)
 	$(call expect_failure,clock_tree_missing,the clock tree is not built:,$(CHECK_MAKE) clock-report CLOCK_DEF=$(PLACED_DEF) CLOCK_SPEF=$(BAD_DIR)/placed.spef)
+	$(call expect_failure,clock_spef_stale,clock nets have no parasitics,$(CHECK_MAKE) clock-report CLOCK_SPEF=$(BAD_DIR)/placed.spef)
 	tclsh tests/move_macro.tcl $(PLACED_DEF) $(BAD_DIR)/macro_moved.def u_delay.u_delay3.u_macro 20
 	$(call expect_failure,floorplan_macro_moved,check: FAIL,$(LAYOUT_ENV) DEF_FILE=$(BAD_DIR)/macro_moved.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl)
 	$(call expect_failure,run_timed_out,ran past its limit,tclsh scripts/simulate.tcl run $(BAD_DIR)/timed_out.log 2 "RUN PASS" -- sleep 30)

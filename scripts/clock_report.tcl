@@ -1,6 +1,7 @@
-# Clock tree report for one corner
+# Clock tree report for one mode and corner
 
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set def_file $::env(DEF_FILE)
 set spef_file $::env(SPEF_FILE)
 set report_file $::env(REPORT_FILE)
@@ -8,20 +9,20 @@ set fanout_limit $::env(FANOUT_LIMIT)
 set clock_names $::env(CLOCKS)
 
 proc fail {message} {
-  global corner
-  puts "clock-report: $corner: FAIL, $message"
+  global corner mode
+  puts "clock-report: $mode $corner: FAIL, $message"
   exit 1
 }
 
 # Require the routed design and its parasitics
-foreach file [list $def_file $spef_file] {
+foreach file [list $def_file $spef_file $::env(SDC_FILE)] {
   if {![file isfile $file]} {
     fail "$file does not exist, so the routed clock tree cannot be measured"
   }
 }
 
 # Load the layout, the corner's libraries and the parasitics
-puts "clock-report: $corner: reading $def_file"
+puts "clock-report: $mode $corner: reading $def_file"
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
@@ -29,10 +30,10 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_def $def_file
-puts "clock-report: $corner: reading $spef_file"
+puts "clock-report: $mode $corner: reading $spef_file"
 read_spef $spef_file
 
-# Read the functional constraints with the tree propagated
+# Read the mode's constraints with the tree propagated
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -43,23 +44,68 @@ foreach name $clock_names {
   }
 }
 
-# Measure latencies without derates at every register and macro clock pin
-unset_timing_derate
-set macro_masters {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master isBlock]} {
-      lappend macro_masters [$master getName]
+# Collect the nets of the clock network, from every register and macro clock pin back to the ports
+# through the cell inputs that carry a clock
+set clock_drivers [dict create]
+set front [all_registers -clock_pins -edge_triggered]
+while {[llength $front] > 0} {
+  set next {}
+  foreach pin $front {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq {}} {
+      continue
+    }
+    set drivers [concat [get_pins -quiet -of_objects $net -filter "direction == output"] [get_ports -quiet -of_objects $net -filter "direction == input"]]
+    foreach driver $drivers {
+      set name [get_full_name $driver]
+      if {[dict exists $clock_drivers $name]} {
+        continue
+      }
+      dict set clock_drivers $name [get_full_name $net]
+      if {[get_ports -quiet $name] ne {}} {
+        continue
+      }
+      foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+        if {[llength [get_property $input clocks]] > 0} {
+          lappend next $input
+        }
+      }
     }
   }
+  set front $next
 }
+
+# Refuse parasitics that leave a clock net out, such as a SPEF of an earlier layout
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated [dict create]
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name ne {} && ![string match {Found *} $name]} {
+    dict set unannotated $name 1
+  }
+}
+set bare {}
+dict for {driver net} $clock_drivers {
+  if {[dict exists $unannotated $driver]} {
+    lappend bare $net
+  }
+}
+if {[llength $bare] > 0} {
+  fail "[llength $bare] of [dict size $clock_drivers] clock nets have no parasitics in $spef_file, such as [lindex $bare 0]"
+}
+puts "clock-report: $mode $corner: [dict size $clock_drivers] clock nets annotated"
+
+# Measure latencies without derates at every register and macro clock pin
+unset_timing_derate
 set latencies [dict create]
 set unclocked {}
 set wide_nets {}
 set fanout_of [dict create]
 foreach pin [all_registers -clock_pins -edge_triggered] {
-  set cell [get_property [get_cells -of_objects $pin] ref_name]
-  set group [expr {$cell in $macro_masters ? "macros" : "registers"}]
+  set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+  set group [expr {[$master isBlock] ? "macros" : "registers"}]
   set clocks [get_property $pin clocks]
   if {[llength $clocks] == 0} {
     if {$group eq "registers"} {
@@ -110,7 +156,7 @@ foreach name $clock_names {
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
     set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
-    set line [format "%-14s %-11s %-9s %5d %7.3f %7.3f %7.3f %7.3f" $corner $name $group $count $low $mean $high [expr {$high - $low}]]
+    set line [format "%-6s %-14s %-11s %-9s %5d %7.3f %7.3f %7.3f %7.3f" $mode $corner $name $group $count $low $mean $high [expr {$high - $low}]]
     puts "clock-report: $line"
     puts $out $line
   }
