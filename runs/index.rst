@@ -64,6 +64,15 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - 1,039
      - 0
      - 435,827
+   * - :doc:`clock_skew`
+     - 2c817ad
+     - routed, sign-off clocks and slack
+     - +1.039
+     - 0
+     - +0.090
+     - 265
+     - 0 router markers
+     - 437,855
 
 Sign-off's main figures of the last whole run are kept in ``signoff.csv``, which
 ``signoff run --record`` writes.
