@@ -24,6 +24,8 @@ SIM_RUN = $(SIM) sim $(SIM_OPTIONS)
 # Place and route
 PNR_OPTIONS = -no_init -no_splash -exit -threads $(THREADS)
 PNR_RUN = $(PNR) $(PNR_OPTIONS)
+# Procs of the layout scripts that take the router's own commands
+export PNR_HOOKS = $(abspath tools/pnr_hooks.tcl)
 
 # Equivalence
 # The RTL reference has no scan_out, and the job generator takes scan_out off a copy of the netlist.

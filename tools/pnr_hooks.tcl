@@ -1,0 +1,19 @@
+# Router hooks
+# The layout scripts call these procs for the steps that take the router's own commands and options.
+
+# Build the clock trees; the tree builder spends skew on timing unless its own bound holds it
+proc build_clock_trees {max_skew} {
+  clock_tree_synthesis -max_skew $max_skew
+}
+
+# Let later repairs size, buffer and clone, but never rebuild logic
+proc keep_logic {} {
+  set_opt_config -keep_logic 1
+}
+
+# Repair slew and load on the extracted wires of a routed design, leaving hold as it is, and
+# route the changes
+proc repair_on_extracted_wires {rc_rules design_options route_options} {
+  repair_routed_timing -skip_hold -extract_args [list -ext_model_file $rc_rules] \
+    -design_args $design_options -route_args $route_options
+}
