@@ -20,7 +20,7 @@ proc price_clock_layers {} {
 }
 price_clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-clock_tree_synthesis -max_skew $clock_max_skew
+build_clock_trees $clock_max_skew
 report_cts
 set ::clock_tree_built 1
 

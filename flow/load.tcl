@@ -1,6 +1,7 @@
 # Stage loading
 
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(PNR_HOOKS)
 set_thread_count $::env(THREADS)
 
 proc read_libraries {} {

@@ -349,7 +349,7 @@ close $links
 puts "reduced: $freed scan data pins set aside in $results/scan_links.txt"
 
 # Keep the frozen logic: later steps may size, buffer and clone, never rebuild logic
-set_opt_config -keep_logic 1
+keep_logic
 
 puts [format "reduced: die %.2f x %.2f um, core edge at %.2f um" \
   [expr {$die_x / 1000.0}] [expr {[$die dy] / 1000.0}] [expr {$core_x / 1000.0}]]

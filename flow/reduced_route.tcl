@@ -11,10 +11,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # out over the limit, where the base had its margin left.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set drc_report $results/route_drc.rpt
-repair_routed_timing -skip_hold \
-  -extract_args [list -ext_model_file $::env(RC_RULES)] \
-  -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin -case_ports] \
-  -route_args [list -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
+repair_on_extracted_wires $::env(RC_RULES) \
+  [list -slew_margin $slew_margin -cap_margin $cap_margin -case_ports] \
+  [list -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations]
 global_connect
 
