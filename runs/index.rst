@@ -64,6 +64,15 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - 1,039
      - 0
      - 435,827
+   * - :doc:`l_outline`
+     - 361013d
+     - whole sign-off on the L die (record figure off)
+     - +0.929
+     - 0
+     - +0.105
+     - 311
+     - 2 router markers (pins on the outline), sign-off 0
+     - 438,477
    * - :doc:`clock_skew`
      - 2c817ad
      - routed, sign-off clocks and slack
