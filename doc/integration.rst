@@ -69,11 +69,12 @@ the block's southwest corner.
      - 2,525,296
      - 2,455,508
 
-The block's DEF ``DIEAREA`` and the LEF footprint become this L with the outline change that is
-under way. The layout of the present hand-off still has the bounding box as its ``DIEAREA`` and
-LEF ``SIZE``, and its LEF obstructs the whole bounding box on every layer up to met5, notch
-included. Until the L-shaped abstract replaces it, a placer that reads this LEF will not put the
-sweep-control block into the notch. Pins, straps and feed points do not move with that change.
+The block's DEF ``DIEAREA``, its GDS boundary (layer 235/4) and its LEF footprint are this L. The
+LEF has the bounding box as its ``SIZE``, obstructs only the two legs of the L on each layer, and
+gives the same two legs as ``OVERLAP`` rectangles. No cell, wire, pin or obstruction of the block
+lies in the notch, which ``make notch-check`` holds on each revision's DEF and LEF. Note that the
+kit's technology LEF defines no ``OVERLAP`` layer, so a reader that takes it alone warns and skips
+those rectangles; the obstructions give the same footprint.
 
 Pins and neighbours
 -------------------
@@ -458,8 +459,8 @@ The straps below are drawn by ``flow/pdn.tcl`` with the widths and pitch of
 The VDD and VSS straps are 13.5 um apart. The four straps over the ring rows lie off the pitch
 and end at the block's edges like the others. Below the notch (under y = 973.76 um) every strap
 runs from the west edge to the east edge, the last at y = 962.83 um. Above it, from
-y = 976.33 um, the straps start at x = 1,094.06 um, 1.1 um east of the notch's east edge, and run
-to the east edge. Join the chip grid's met5 straps to
+y = 976.33 um, the straps start on the notch's east edge, x = 1,092.96 um, and run to the east
+edge. Join the chip grid's met5 straps to
 every strap end, at the same heights, on the west edge, the notch's east edge and the east edge.
 These ends are the block's feed points, 142 on VDD and 144 on VSS, listed in each revision's
 ``power_sources.toml``.
