@@ -71,8 +71,8 @@
       "+test=sample_reset",
       "+test=fabric_reset",
       "+test=resets",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +fabric_ns=26",
+      "+test=random +seed=2 +test_mode"
     ]
   },
   "spec": "doc/interface.rst",

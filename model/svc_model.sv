@@ -190,11 +190,13 @@ package svc_model_pkg;
   endfunction
 
   // register file decode
-  function automatic int access_kind(logic [11:0] address, logic [2:0] size);
+  // A write to POINTS is answered at once by the fabric side and changes nothing.
+  function automatic int access_kind(logic [11:0] address, logic [2:0] size, bit write);
     if (size != 3'd2) return ACCESS_BAD;
     case (address)
       ADDR_CTRL, ADDR_RATIO, ADDR_GRID_STEP, ADDR_LEAD, ADDR_REF_SKEW, ADDR_DET_SKEW, ADDR_COEF_ADDR: return ACCESS_FABRIC;
-      ADDR_STATUS, ADDR_POINTS: return ACCESS_SAMPLE;
+      ADDR_POINTS: return write ? ACCESS_FABRIC : ACCESS_SAMPLE;
+      ADDR_STATUS: return ACCESS_SAMPLE;
       ADDR_COEF_DATA: return ACCESS_COEF;
       default: return ACCESS_BAD;
     endcase
@@ -488,13 +490,13 @@ package svc_model_pkg;
         if (earliest > latest) continue;
         low = count_between(clear_last[base] + 2, earliest - 2);
         high = count_between(clear_first[base] - 2, latest + 2);
-        if (longint'(value) >= low && longint'(value) <= high) return 1;
+        if (((longint'(value) - low) & 64'hFFFF_FFFF) <= high - low) return 1;
       end
       return 0;
     endfunction
 
     function longint exact(longint to_cycle);
-      return count_between(clear_last[clear_last.size() - 1] + 2, to_cycle);
+      return count_between(clear_last[clear_last.size() - 1] + 2, to_cycle) & 64'hFFFF_FFFF;
     endfunction
   endclass
 
@@ -520,6 +522,14 @@ package svc_model_pkg;
     longint end_after;
     int stop_group;
     int fill_group;
+
+    // a sweep_start inside a CTRL write, allowed only where a run asks for it
+    bit start_in_ctrl;
+    bit pending_enable;
+    svc_settings pending;
+    bit sweep_maybe;
+    int maybe_group;
+    longint maybe_first;
 
     bit in_sweep;
     int sweep;
@@ -556,12 +566,23 @@ package svc_model_pkg;
     longint seen_rest;
     longint seen_falling;
     longint seen_blocked;
+    longint seen_zero_crossing;
+    longint seen_maybe;
 
     function new();
       settings = new();
       sweep_settings = new();
+      pending = new();
       settings.clear();
       sweep_settings.clear();
+      pending.clear();
+      start_in_ctrl = 0;
+      pending_enable = 0;
+      sweep_maybe = 0;
+      maybe_group = -1000;
+      maybe_first = 0;
+      seen_zero_crossing = 0;
+      seen_maybe = 0;
       cycle = 0;
       for (int word = 0; word < COEF_WORDS; word++) begin
         coef[word] = 0;
@@ -633,10 +654,12 @@ package svc_model_pkg;
       events.push_back(entry);
     endfunction
 
-    // CTRL write seen at its first cycle
-    function void ctrl_begin(longint first_cycle);
+    // CTRL write seen at its first cycle, with the settings it carries
+    function void ctrl_begin(longint first_cycle, bit enable, svc_settings carried);
       ctrl_open = 1;
       ctrl_first = first_cycle;
+      pending_enable = enable;
+      pending.copy(carried);
       if (in_sweep && !ending) begin
         ending = 1;
         end_after = 64'h3FFF_FFFF_FFFF_FFFF;
@@ -667,6 +690,7 @@ package svc_model_pkg;
       in_sweep = 0;
       ending = 0;
       ctrl_open = 0;
+      sweep_maybe = 0;
       settings.clear();
       stop_group++;
     endfunction
@@ -719,6 +743,7 @@ package svc_model_pkg;
       logic [15:0] fine_now;
       bit start;
       bit dir;
+      bit maybe;
       int short_skew;
 
       short_skew = in_sweep ? sweep_settings.ref_skew[0] : settings.ref_skew[0];
@@ -736,15 +761,25 @@ package svc_model_pkg;
       start = start_pin[int'((sample - short_skew) % HISTORY)];
       dir = dir_pin[int'((sample - short_skew) % HISTORY)];
 
-      if (start && (ctrl_open || ending || (running && sample - settings.max_ref_skew() <= load_last + 2))) begin
+      // A start inside the write either begins a sweep with the settings that the write loads or
+      // none, and which of the two is seen only at the trace.
+      maybe = start && start_in_ctrl && ctrl_open && pending_enable;
+      if (start && !maybe && (ctrl_open || ending || (running && sample - settings.max_ref_skew() <= load_last + 2))) begin
         conflicts++;
       end
-      if (start && running && !ctrl_open && !ending) begin
+      if (maybe || (start && running && !ctrl_open && !ending)) begin
         in_sweep = 1;
         sweep++;
         sweep_start = sample;
         sweep_began[sweep] = sample;
-        sweep_settings.copy(settings);
+        sweep_settings.copy(maybe ? pending : settings);
+        sweep_maybe = maybe;
+        ending = 0;
+        if (maybe) begin
+          maybe_group--;
+          maybe_first = ctrl_first;
+          seen_maybe++;
+        end
         unwrap_coarse = 0;
         unwrap_fine = 0;
         correction = 0;
@@ -752,7 +787,7 @@ package svc_model_pkg;
         direction = dir;
         next_point = 0;
         skip_pending = 0;
-        status_event(3, sample - SKEW_LIMIT, sample + LATENCY, TO_ONE);
+        status_event(3, sample - SKEW_LIMIT, sample + LATENCY, maybe ? TO_UNKNOWN : TO_ONE);
       end else if (in_sweep) begin
         advance(sample, coarse_now, fine_now, dir);
       end
@@ -791,7 +826,7 @@ package svc_model_pkg;
       merged_now = signed40(unwrap_fine + (longint'(correction) <<< 16));
       if (hold) begin
         if (!ending) seen_hold++;
-        status_event(0, sample - SKEW_LIMIT, sample + LATENCY, ending ? MAY_SET : TO_ONE);
+        status_event(0, sample - SKEW_LIMIT, sample + LATENCY, ending || sweep_maybe ? MAY_SET : TO_ONE);
       end
 
       // move the next point back on a turn
@@ -814,13 +849,14 @@ package svc_model_pkg;
         seen_behind++;
       end
       if (behind_count > 0 || crossed_count == 2) begin
-        status_event(1, sample - SKEW_LIMIT, sample + LATENCY, ending ? MAY_SET : TO_ONE);
+        status_event(1, sample - SKEW_LIMIT, sample + LATENCY, ending || sweep_maybe ? MAY_SET : TO_ONE);
         seen_skip++;
       end
       if (crossed_count == 2) seen_double++;
 
       if (crossed_first) begin
         if (candidate * sweep_settings.grid_step == merged) seen_fraction_zero++;
+        if ((merged < 0 && merged_now > 0) || (merged > 0 && merged_now < 0)) seen_zero_crossing++;
         step = saturate32(merged_now - merged);
         entry = 0;
         entry.sample = sample;
@@ -870,7 +906,11 @@ package svc_model_pkg;
       oldest_tap = entry.sample - sweep_settings.lead - (TAPS - 1) - sweep_settings.max_det_skew();
       entry.kind = POINT_REQUIRED;
       entry.group = fill_group;
-      if (oldest_tap < load_first - 1) begin
+      if (sweep_maybe) begin
+        entry.group = maybe_group;
+        entry.kind = oldest_tap < maybe_first - 1 ? -1 : POINT_FILL;
+        if (entry.kind < 0) seen_blocked++;
+      end else if (oldest_tap < load_first - 1) begin
         entry.kind = -1;
         seen_blocked++;
       end else if (oldest_tap <= load_last + 1) begin

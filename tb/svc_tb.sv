@@ -136,8 +136,10 @@ module svc_tb;
     sample_period = 11.111;
     fabric_period = 20.0;
     if (!$value$plusargs("period_ns=%f", sample_period)) sample_period = 11.111;
+    if (!$value$plusargs("fabric_ns=%f", fabric_period)) fabric_period = 20.0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($test$plusargs("test_mode")) test_mode = 1;
     if (test_name == "fabric_reset") sample_rst_n = 1;
     if (test_name == "sample_reset") fabric_rst_n = 1;
   end
@@ -214,12 +216,16 @@ module svc_tb;
     trace_judged = 0;
   end
 
+  // In test mode the pin reaches the registers without the synchroniser's two edges.
   function automatic void sample_reset_fell(bit close);
     longint edge_index;
+    int stages;
     edge_index = cycle + 1;
+    stages = test_mode ? 0 : 2;
     reset_edge = edge_index;
-    reset_zero_at = edge_index + 2 + (close ? 1 : 0);
-    reset_loose_at = close ? edge_index + 2 : -100;
+    reset_zero_at = edge_index + stages + (close ? 1 : 0);
+    reset_loose_at = close ? edge_index + stages : -100;
+    ctrl_reset_fell();
     sample_in_reset = 1;
     zone_first.push_back(edge_index - 1);
     zone_last.push_back(64'h3FFF_FFFF_FFFF_FFFF);
@@ -266,6 +272,30 @@ module svc_tb;
       if (first_cycle >= zone_first[entry] + 4 && first_cycle + 8 <= release_edge) return 1;
     end
     return 0;
+  endfunction
+
+  // CTRL read-back in fabric cycles: from ctrl_known_from on, a CTRL read whose address phase is
+  // taken at that edge or later must give ctrl_known_value
+
+  bit ctrl_known;
+  bit ctrl_known_value;
+  longint ctrl_known_from;
+
+  initial ctrl_known = 0;
+
+  function automatic void ctrl_settle(bit value, longint from_fabric_cycle);
+    ctrl_known = 1;
+    ctrl_known_value = value;
+    ctrl_known_from = from_fabric_cycle;
+  endfunction
+
+  // the pin reaches the read-back through two fabric_clk edges, one more when it falls just before one
+  function automatic void ctrl_reset_fell();
+    longint edges;
+    realtime next_edge;
+    edges = longint'($floor(($realtime - 3.7) / fabric_period)) + 1;
+    next_edge = 3.7 + real'(edges) * fabric_period;
+    ctrl_settle(0, edges + 2 + (next_edge - $realtime < 1.0 ? 1 : 0));
   endfunction
 
   // fabric resets
@@ -552,6 +582,7 @@ module svc_tb;
 
   function automatic void fabric_reset_fell();
     fabric_in_reset = 1;
+    ctrl_known = 0;
     fabric_fall_time = $realtime;
     registers.reset();
     if (data_busy) begin
@@ -723,11 +754,11 @@ module svc_tb;
   function automatic void begin_transfer(ref transfer_t x);
     x.first_cycle = cycle - 1;
     x.address_fabric_cycle = fabric_cycle;
-    x.kind = access_kind(x.address, x.size);
+    x.kind = access_kind(x.address, x.size, x.write);
     x.ctrl_write = x.kind == ACCESS_FABRIC && x.address == ADDR_CTRL && x.write;
     if (x.ctrl_write) begin
       carried.take(registers);
-      model.ctrl_begin(x.first_cycle);
+      model.ctrl_begin(x.first_cycle, x.wdata[0], carried);
       loosen_pending(x.first_cycle);
     end
     if (x.kind == ACCESS_COEF) begin
@@ -767,6 +798,9 @@ module svc_tb;
         possible = view_allowed(x.first_cycle - 1, x.last_cycle);
         if (x.rdata[31:1] != 0 || !possible[int'(x.rdata[0])])
           fail($sformatf("CTRL read %h, running state allows %0d", x.rdata, possible));
+        else if (ctrl_known && x.address_fabric_cycle >= ctrl_known_from && x.rdata[0] !== ctrl_known_value)
+          fail($sformatf("CTRL read %h %0d fabric cycles after the read-back had to show %0d", x.rdata,
+                         x.address_fabric_cycle - ctrl_known_from, ctrl_known_value));
       end else begin
         value = registers.read(x.address);
         if (x.rdata !== value) fail($sformatf("read of %h gave %h, expected %h", x.address, x.rdata, value));
@@ -838,6 +872,8 @@ module svc_tb;
     model.ctrl_end(x.last_cycle, !x.error && !near_reset, enable, carried);
     last_ctrl_done = x.last_cycle;
     if (x.error) return;
+    if (near_reset) ctrl_known = 0;
+    else ctrl_settle(enable, fabric_cycle);
     if (near_reset) begin
       ctrl_unresolved = 1;
       ctrl_unresolved_first = x.first_cycle;

@@ -125,12 +125,13 @@
     ctrl(0);
   endtask
 
-  // delay ratios, held correction, merged jump of one turn
+  // delay ratios inside and outside 16 to 64, held correction, merged jump of one turn
 
   task automatic test_ratio();
     longint start_sample;
     longint grid;
     logic [31:0] ratios [3];
+    logic [31:0] outside [4];
     logic [31:0] catch_up_grids [10];
     real ratio;
     real fast;
@@ -138,6 +139,7 @@
     longint first [$];
     grid = 20000;
     ratios = '{32'h1000, 32'h4000, 32'h2880};
+    outside = '{32'h0100, 32'h0C00, 32'h8000, 32'hFFFF};
     catch_up_grids = '{21845, 21845, 16384, 16384, 13107, 13107, 10923, 10923, 7282, 7282};
     bring_up();
     load_coefficients(0);
@@ -210,6 +212,16 @@
       wait_samples(20);
       stimulus.rest();
     end
+
+    // ratios outside 16 to 64 take the same arithmetic
+    stimulus.rest();
+    drain_points();
+    foreach (outside[entry]) begin
+      configure(outside[entry], grid, random.range(0, 12), random_skews(), random_skews());
+      ctrl(1);
+      smooth_sweep(grid, entry % 2, 150, start_sample);
+      check_first(start_sample, $sformatf("at RATIO %h, outside 16 to 64", outside[entry]));
+    end
     stimulus.rest();
     drain_points();
     ctrl(0);
@@ -219,6 +231,8 @@
 
   task automatic test_turn();
     longint start_sample;
+    longint points;
+    longint holds;
     longint grid;
     longint steps [$];
     bit dirs [$];
@@ -292,13 +306,81 @@
     wait_samples(LATENCY + 60);
     require(model.seen_double, "two points in one sample");
     expect_status(4'b1110, 4'b1110, "after two points in a sample");
+
+    // back through the start phase inside a sample, falling and then rising, from either start
+    for (int entry = 0; entry < 2; entry++) begin
+      steps.delete();
+      dirs.delete();
+      steps.push_back(entry ? -6000 : 6000);
+      dirs.push_back(entry);
+      for (int sample = 0; sample < 5; sample++) begin
+        steps.push_back(entry ? 9000 : -9000);
+        dirs.push_back(!entry);
+      end
+      for (int sample = 0; sample < 8; sample++) begin
+        steps.push_back(entry ? -7000 : 7000);
+        dirs.push_back(entry);
+      end
+      begin_sweep(entry, steps, dirs, start_sample);
+      wait_samples(40);
+    end
+    require(model.seen_zero_crossing - 3, "four crossings of the start phase");
+
+    // and once more while the merge holds its correction, from the sample before the crossing
+    steps.delete();
+    dirs.delete();
+    steps.push_back(6000);
+    dirs.push_back(0);
+    for (int sample = 0; sample < 5; sample++) begin
+      steps.push_back(-9000);
+      dirs.push_back(1);
+    end
+    holds = model.seen_hold;
+    start_sample = stimulus.request_start(0, 2, steps, dirs);
+    while (stimulus.produced <= start_sample) @(posedge sample_clk);
+    stimulus.coarse_jump = 0.5 / 32.0;
+    while (stimulus.produced <= start_sample + 3) @(posedge sample_clk);
+    stimulus.coarse_jump = -0.5 / 32.0;
+    wait_samples(40);
+    require(model.seen_hold - holds, "a held correction across the start phase");
+
+    // GRID_STEP = 0 puts every point at the start phase: point 0 on the first sample, then a point
+    // only where the phase passes the start phase again
+    stimulus.rest();
+    drain_points();
+    configure(32'h2000, 0, 3, 32'h0000, 32'h0000);
+    ctrl(1);
+    clear_status();
+    for (int entry = 0; entry < 2; entry++) begin
+      steps.delete();
+      dirs.delete();
+      for (int sample = 0; sample < 4; sample++) begin
+        steps.push_back(entry ? -9000 : 9000);
+        dirs.push_back(entry);
+      end
+      for (int sample = 0; sample < 8; sample++) begin
+        steps.push_back(entry ? 8000 : -8000);
+        dirs.push_back(!entry);
+      end
+      for (int sample = 0; sample < 8; sample++) begin
+        steps.push_back(entry ? -7000 : 7000);
+        dirs.push_back(entry);
+      end
+      points = points_seen;
+      begin_sweep(entry, steps, dirs, start_sample);
+      wait_samples(LATENCY + 30);
+      check_first(start_sample, "at GRID_STEP 0");
+      note($sformatf("sweep at GRID_STEP 0: %0d points", points_seen - points));
+      if (points_seen - points != 3) fail("a sweep at GRID_STEP 0 that crosses its start phase twice more did not give three points");
+    end
+    expect_status(4'b1110, 4'b1110, "after the sweeps at GRID_STEP 0");
     stimulus.set_exact(0, 0);
     stimulus.rest();
     drain_points();
     ctrl(0);
   endtask
 
-  // fractions 0, 1/2, 255.5/256 and just below 1; binary32 corners
+  // fractions 0, 1/2, 255.5/256 and just below 1, phase indices one LSB from a step; binary32 corners
 
   task automatic test_fraction();
     longint start_sample;
@@ -310,6 +392,7 @@
     logic [3:0][13:0] value;
     int origin;
     int lead;
+    int first_step;
     longint first_crossing;
     grid = 16384;
     lead = 2;
@@ -383,6 +466,34 @@
     require(model.seen_carry, "a rounding carry");
     require(model.seen_largest, "the largest sum");
 
+    // b points left behind by a step of b + 2 pitches, then the next one 32 LSB ahead in a step of
+    // 16896, for every b that the loop takes: one LSB more would move the phase index from 0 to 1
+    stimulus.set_exact(1, 1);
+    stimulus.rest();
+    configure(32'h2000, 2048, lead, 32'h0000, 32'h0000);
+    ctrl(1);
+    for (int entry = 0; entry < 10; entry++) begin
+      first_step = (entry / 2 + 2) * 2048 - 32;
+      origin = 1;
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        origin = random.below(32768) * 2 + 1;
+        if (stimulus.reachable(origin) && stimulus.reachable(origin + (entry % 2 ? -first_step : first_step)) &&
+            stimulus.reachable(origin + (entry % 2 ? -first_step - 16896 : first_step + 16896))) break;
+      end
+      stimulus.set_exact(1, origin);
+      stimulus.rest();
+      steps.delete();
+      dirs.delete();
+      steps.push_back(entry % 2 ? -first_step : first_step);
+      steps.push_back(entry % 2 ? -16896 : 16896);
+      dirs.push_back(entry % 2);
+      dirs.push_back(entry % 2);
+      begin_sweep(entry % 2, steps, dirs, start_sample);
+      wait_samples(30);
+    end
+    configure(32'h2000, 16385, lead, 32'h0000, 32'h0000);
+    ctrl(1);
+
     // random fractions over the whole table
     smooth_sweep(20000, 0, 300, start_sample);
     stimulus.rest();
@@ -390,10 +501,14 @@
     ctrl(0);
   endtask
 
-  // register map, errors, coefficient address, status and point count
+  // register map, errors, coefficient address, status and point count, sweep_start in a CTRL write
 
   task automatic test_regs();
     logic [11:0] fabric_registers [6];
+    transfer_t x;
+    int taken;
+    int dropped;
+    int sweep_id;
     logic [11:0] bad_addresses [8];
     logic [31:0] value;
     logic [31:0] saved;
@@ -524,6 +639,65 @@
     stimulus.set_exact(0, 0);
     read_reg(ADDR_LEAD, value);
     spot_check_coefficients(8);
+
+    // CTRL read just behind its write gives the new state
+    for (int entry = 0; entry < 4; entry++) begin
+      id = post(1, ADDR_CTRL, {31'd0, entry[0] ^ 1'b1});
+      id = post(0, ADDR_CTRL, 0);
+      drain_bus();
+    end
+
+    // writes to POINTS answer at once and change nothing, stopped and running
+    expect_points("before the writes to POINTS");
+    for (int entry = 0; entry < 4; entry++) begin
+      write_reg(ADDR_POINTS, random.word());
+      expect_points("after a write to POINTS");
+    end
+    ctrl(1);
+    smooth_sweep(16384, 0, 120, start_sample);
+    for (int entry = 0; entry < 4; entry++) begin
+      id = post(1, ADDR_POINTS, entry[0] ? 32'hFFFF_FFFF : random.word());
+      id = post(0, ADDR_POINTS, 0);
+    end
+    drain_bus();
+    stimulus.rest();
+    drain_points();
+    expect_points("after writes to POINTS while points left");
+
+    // sweep_start inside a write of CTRL: a sweep with the settings that the write loads, or none
+    model.start_in_ctrl = 1;
+    taken = 0;
+    dropped = 0;
+    steps.delete();
+    dirs.delete();
+    for (int entry = 0; entry < 24; entry++) begin
+      stimulus.rest();
+      configure(32'h2000 + 32'(entry * 64), 16000 + 32'(entry * 97), 2, 32'h0000, 32'h0000);
+      if (entry % 2 == 0) ctrl(0);
+      smooth_motion(16000 + entry * 97, 0);
+      wait_fabric(2);
+      @(negedge fabric_clk);
+      start_sample = stimulus.request_start(0, 2, steps, dirs);
+      wait_samples(entry / 2 % 10);
+      @(negedge fabric_clk);
+      id = post(1, ADDR_CTRL, 32'h1);
+      await(id, x);
+      if (x.error) fail("CTRL write with a sweep_start inside it got ERROR");
+      stimulus.set_skews(registers.ref_skew, registers.det_skew);
+      note($sformatf("sweep_start at sample %0d, CTRL write from %0d to %0d", start_sample, x.first_cycle, x.last_cycle));
+      wait_until(start_sample + 120);
+      stimulus.rest();
+      drain_points();
+      sweep_id = -1;
+      foreach (model.sweep_began[sweep]) if (model.sweep_began[sweep] == start_sample) sweep_id = sweep;
+      if (sweep_id >= 0 && first_sample.exists(sweep_id)) taken++;
+      else dropped++;
+    end
+    model.start_in_ctrl = 0;
+    note($sformatf("sweep_start inside a CTRL write: %0d sweeps taken, %0d dropped", taken, dropped));
+    require(taken, "a sweep_start inside a CTRL write that started a sweep");
+    require(dropped, "a sweep_start inside a CTRL write that started none");
+    ctrl(0);
   endtask
 
   // sample reset alone
@@ -582,15 +756,19 @@
     drain_points();
     ctrl(0);
 
-    // CTRL falls to 0 soon after the pin, read in every fabric cycle
-    ctrl(1);
-    wait_samples(20);
-    fork
-      sample_reset_pulse(6, 0.3);
-      for (int entry = 0; entry < 24; entry++) id = post(0, ADDR_CTRL, 0);
-    join
-    drain_bus();
-    wait_samples(RESET_TAIL + 4);
+    // CTRL falls to 0 two fabric edges after the pin, read in every fabric cycle at several phases
+    for (int round = 0; round < 9; round++) begin
+      ctrl(1);
+      read_reg(ADDR_CTRL, value);
+      if (value !== 1) fail("CTRL does not read 1 just after the write of ENABLE = 1");
+      wait_samples(20 + round);
+      fork
+        sample_reset_pulse(6, 0.1 * real'(round) + 0.05);
+        for (int entry = 0; entry < 24; entry++) id = post(0, ADDR_CTRL, 0);
+      join
+      drain_bus();
+      wait_samples(RESET_TAIL + 4);
+    end
 
     // requests that meet the sample domain in reset end with ERROR
     fork
@@ -744,6 +922,46 @@
         note($sformatf("sweep with the settings the withdrawn write held: %0d points", points_seen - points));
       end
       ctrl(0);
+    end
+    // a reset in the second cycle of an ERROR response, after which the response must be gone
+    for (int step = 0; step < 4; step++) begin
+      id = post(step % 2, 12'h040, random.word());
+      while (!(data_busy && data_slot.id == id) && !finished_table.exists(id)) @(negedge fabric_clk);
+      fabric_reset_pulse(4, 0.2 + 0.2 * real'(step));
+    end
+
+    // a reset a fraction of a cycle into a request, so that the sample side can take the request
+    // after the fabric registers have reset: it still carries the values it started with
+    for (int step = 0; step < 10; step++) begin
+      configure(32'h3000, 17000 + 32'(step * 129), 5 + step, 32'h0000, 32'h2222);
+      id = post(1, ADDR_CTRL, 32'h1);
+      while (!(data_busy && data_slot.id == id)) @(negedge fabric_clk);
+      fabric_reset_pulse(4, (0.5 + 2.0 * real'(step)) / fabric_period);
+      if (ctrl_unresolved) resolve_running();
+      if (model.running) begin
+        stimulus.set_ratio(32'h3000);
+        stimulus.set_skews(0, 32'h2222);
+        last_ctrl_done = cycle;
+        points = points_seen;
+        smooth_sweep(17000 + step * 129, 0, 80, start_sample);
+        stimulus.rest();
+        drain_points();
+        note($sformatf("sweep with the settings of a write withdrawn %.1f ns into it: %0d points", 0.5 + 2.0 * real'(step),
+                       points_seen - points));
+      end
+      ctrl(0);
+    end
+    for (int step = 0; step < 10; step++) begin
+      index = 1 + random.below(511);
+      write_reg(ADDR_COEF_ADDR, index);
+      id = post(1, ADDR_COEF_DATA, random.word());
+      while (!(data_busy && data_slot.id == id)) @(negedge fabric_clk);
+      fabric_reset_pulse(4, (0.5 + 2.0 * real'(step)) / fabric_period);
+      write_reg(ADDR_COEF_ADDR, index);
+      read_word(ADDR_COEF_DATA, value, error);
+      write_reg(ADDR_COEF_ADDR, 0);
+      read_word(ADDR_COEF_DATA, value, error);
+      if (error) fail("coefficient read after the fabric reset got ERROR");
     end
     reset_values("after fabric resets during requests");
     spot_check_coefficients(4);
