@@ -32,7 +32,7 @@ Ports
    * - ``fabric_clk``
      - in
      -
-     - AHB clock, 50 MHz, asynchronous to ``sample_clk``
+     - AHB clock, 50 MHz at most, asynchronous to ``sample_clk``
    * - ``fabric_rst_n``
      - in
      -
@@ -135,7 +135,8 @@ the sample domain answers, typically 6 to 9 ``fabric_clk`` cycles.
      - read fabric, write sample
      - 0
      - bit 0 ``ENABLE``. A write loads all settings and starts (1) or stops (0) the corrector.
-       A read gives the sample domain's running state.
+       A read gives the sample domain's running state, and a read that follows the write gives
+       the state that the write set.
    * - 0x004
      - ``STATUS``
      - sample
@@ -144,20 +145,23 @@ the sample domain answers, typically 6 to 9 ``fabric_clk`` cycles.
        bit 3 ``SWEEP`` (a sweep is in progress)
    * - 0x008
      - ``POINTS``
-     - read sample
+     - read sample, write fabric
      - 0
-     - points given on ``trace_`` since the last write of ``CTRL.ENABLE`` = 1, 32 bits, wraps
+     - points given on ``trace_`` since the last write of ``CTRL.ENABLE`` = 1, 32 bits, wrapping
+       from 0xFFFFFFFF to 0. A write is answered OKAY with no wait state and changes nothing.
    * - 0x00C
      - ``RATIO``
      - fabric
      - 0x2000
      - bits 15:0, delay ratio of the long to the short interferometer, unsigned with 8 fraction
-       bits, 16.0 (0x1000) to 64.0 (0x4000)
+       bits, 16.0 (0x1000) to 64.0 (0x4000) for the interferometers of the analyzer. Any other
+       value is used as written, by the arithmetic of `Axis merge`_.
    * - 0x010
      - ``GRID_STEP``
      - fabric
      - 0x004000
-     - bits 23:0, grid pitch S in fine turns, unsigned with 16 fraction bits, not 0
+     - bits 23:0, grid pitch S in fine turns, unsigned with 16 fraction bits. 0 is not allowed
+       (see `Grid crossing`_).
    * - 0x014
      - ``LEAD``
      - fabric
@@ -332,6 +336,12 @@ move by more than 2^15 turns in one sample. ``GRID_STEP`` must be at least half 
 abs(sigma), so that no more than two points are crossed in a sample while the merged phase moves
 smoothly.
 
+``GRID_STEP`` = 0 is not allowed, because it places every grid point at the start phase. The
+rules above still hold, so the block does not hang: the sweep gives point 0 with ``skip`` at its
+first sample, and after that a point with ``skip`` only in a sample whose interval contains the
+start phase again. The grid numbers of those points count the candidates passed and do not
+number the grid. The next write of ``CTRL`` with a pitch that is not 0 starts normally.
+
 Fraction and phase index
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -364,17 +374,16 @@ When points are given
 ---------------------
 
 A sweep starts at the first ``sweep_start`` whose aligned sample is taken after the write of
-``CTRL.ENABLE`` = 1 has completed, and ends at the next ``sweep_start``, at a write to ``CTRL`` or
-at a sample reset. A crossing of a sweep gives a point on ``trace_`` when all of these hold:
+``CTRL.ENABLE`` = 1 has completed (for one taken during the write, see `Where requests meet`_),
+and ends at the next ``sweep_start``, at a write to ``CTRL`` or at a sample reset. A crossing of a sweep gives a point on ``trace_`` when all of these hold:
 
 - the corrector is running;
 - the aligned samples n - LEAD - TAPS + 1 to n - LEAD, which the taps use, were all taken after the
   settings were loaded.
 
 A crossing that fails the second rule still counts its grid number, and its point is not given.
-The moment at which the settings are loaded lies between the first and the last cycle of the
-write to ``CTRL``, as seen on ``sample_clk``. Points of crossings whose taps reach into that window
-may be given or not. After a write of ``ENABLE`` = 0 completes, crossings of samples taken 2 or more
+The settings are loaded at one ``sample_clk`` edge between the first and the last cycle of the
+write to ``CTRL``. Points of crossings whose taps reach into that window may be given or not. After a write of ``ENABLE`` = 0 completes, crossings of samples taken 2 or more
 cycles later give no point, and points of earlier ones may still leave. Points of a sweep that
 are still in the pipeline when the settings are loaded again (crossings up to 40 samples before
 the write) may leave with values that are not defined, so stop the corrector before you change
@@ -406,7 +415,9 @@ Both clocks must run during a reset of either domain.
        edge after the pin falls (the fourth when the pin changes close to an edge) and load
        normally again from the third edge after it rises. ``trace_valid`` falls within that time and the
        ``trace_`` outputs become 0. The datapath, the shadow settings, ``STATUS`` and ``POINTS``
-       clear, the corrector stops, and ``CTRL`` reads 0 within 4 ``sample_clk`` and 3 ``fabric_clk`` cycles of the pin falling. The
+       clear, and the corrector stops. ``CTRL`` reads 0 in every read whose address phase is
+       taken at the second ``fabric_clk`` edge after the pin falls or later (the third when the
+       pin changes close to an edge). The
        register file and the coefficients are kept. A request that has not been served ends
        with ERROR, and one that was served before the reset ends with OKAY. The ADC and sweep inputs
        are taken again from the third ``sample_clk`` edge after the pin rises. The corrector stays
@@ -429,6 +440,12 @@ cycles after it rises, can meet the sample domain still in reset and then ends w
 request that ends with ERROR changed nothing, and one that ends with OKAY took effect, so repeat a
 request that ended with ERROR.
 
+With ``test_mode`` = 1 and ``scan_en`` = 0 the block works as in operation, except that
+``sample_rst_n`` drives the sample domain's reset without the synchroniser. The registers then
+clear at the first ``sample_clk`` edge at which the pin is low and load normally from the first
+edge at which it is high. Change the pin away from the ``sample_clk`` edges in test mode. The
+``CTRL`` read-back and the reset of the fabric domain are the same in both modes.
+
 Where requests meet
 -------------------
 
@@ -449,10 +466,14 @@ Where requests meet
      - The flag stays set.
    * - ``POINTS`` read and a point in one cycle
      - The read gives the count before that point.
+   * - ``POINTS`` write and anything
+     - The write is answered at once and changes nothing.
    * - sample reset and a request
      - ERROR if the request was not yet served, OKAY if it was (see `Resets`_).
    * - fabric reset and a request
      - The request is served once with its held data, or not at all.
    * - write to ``CTRL`` and a ``sweep_start`` near it
-     - A ``sweep_start`` taken after the write completes starts a sweep with the new settings.
-       One taken during the write may or may not start a sweep.
+     - A ``sweep_start`` taken after the edge that loads the settings starts a sweep with the new
+       settings, and one taken before it starts no sweep that outlasts the load. One taken
+       during the write therefore starts a sweep with the new settings or none, and the points of
+       such a sweep follow the rules of `When points are given`_.
