@@ -193,3 +193,56 @@ Worked through in the same way, these were found sound: the latency within the 5
 8 and TAPS = 5, the coefficient word at TAPS = 5, the SRAM read timing, the port budgets, the pin
 counts on every edge, the scan chain length, the scan-enable path through the clock gates, and
 the ERROR rules outside the cases above.
+
+Mutants that no test catches
+----------------------------
+
+Sign-off's mutant check draws mutants of the RTL and needs each to fail a bench run. The draws
+below survive every bench run. Each row gives the mutant, why no run of the bench can tell it
+from the RTL, and the draws in which it was seen, which ``runs/mutants.rst`` records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 47 18
+
+   * - item
+     - mutant
+     - reason
+     - seen in
+   * - M1
+     - ``svc_align``: the direction history loses its reset
+     - Equivalent. A sample reset stops the corrector and clears the start history, so the next
+       sweep starts at a ``sweep_start`` taken after a later write of ``CTRL``. Every aligned sample
+       takes its start and direction bits from the same tap, so no sample of a sweep uses a
+       direction bit taken before the reset, and the grid loop restarts at each start.
+     - earlier draws (README)
+   * - M2
+     - ``svc_cdc``: the busy term of ``take`` dropped, busy held for one cycle only, or the value
+       that ends busy inverted
+     - Equivalent in operation. The sample side starts the same coefficient access again in the
+       next cycles, or takes a request one cycle later. A repeat writes the same word with the
+       same data or reads it again, because the held registers do not change until the next
+       request starts, and every repeat ends within five cycles. The next request reaches the sample
+       side only after the acknowledge has gone round, nine or more ``sample_clk`` cycles later.
+       Points cannot hold an access back, because they leave the coefficient stage within six
+       cycles of a stop. An answer one ``sample_clk`` cycle early or late lies inside the
+       synchronisers' own one-cycle uncertainty, which the interface allows for.
+     - seeds 0, 2, 3, 4
+   * - M3
+     - ``svc_coef``: the access read register loads in every cycle
+     - Only the answer to a coefficient write changes, and it shows on ``ahb_hrdata`` in the last
+       cycle of the write. AHB-Lite leaves HRDATA undefined during a write, and the interface gives
+       no value for it.
+     - seed 1
+   * - M4
+     - ``svc_divide``: the sign of the trial of twice the divisor inverted in the last pair
+     - Equivalent. The last pair then retires 01 in place of 10, so the quotient q becomes
+       4m + 1 in place of 4m + 2. The phase index (q + 1) >> 1 is 2m + 1 for both, and the
+       saturation at 255 is the same.
+     - seed 3
+   * - M5
+     - ``svc_cdc``: a high bit of ``POINTS`` stuck, and the wrap of ``POINTS``
+     - Reached only after 2\ :sup:`23` or more points, 93 ms of sample time at one point a cycle
+       (48 s for the wrap), which no bench run reaches. The bench may not reach inside the
+       design to preset the count.
+     - seed 5
