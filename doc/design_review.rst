@@ -198,7 +198,7 @@ Mutants that no test catches
 ----------------------------
 
 Sign-off's mutant check draws mutants of the RTL and needs each to fail a bench run. The draws
-below survive every bench run. Each row gives the mutant, why no run of the bench can tell it
+below survive every bench run of commit 209216d. Each row gives the mutant, why no run of the bench can tell it
 from the RTL, and the draws in which it was seen, which ``runs/mutants.rst`` records.
 
 .. list-table::
@@ -217,17 +217,16 @@ from the RTL, and the draws in which it was seen, which ``runs/mutants.rst`` rec
        direction bit taken before the reset, and the grid loop restarts at each start.
      - earlier draws (README)
    * - M2
-     - ``svc_cdc``: the busy term of ``take`` dropped, busy held for one cycle only, or the value
-       that ends busy inverted
-     - Equivalent in operation. The sample side starts the same coefficient access again in the
-       next cycles, or takes a request one cycle later. A repeat writes the same word with the
-       same data or reads it again, because the held registers do not change until the next
-       request starts, and every repeat ends within five cycles. The next request reaches the sample
-       side only after the acknowledge has gone round, nine or more ``sample_clk`` cycles later.
-       Points cannot hold an access back, because they leave the coefficient stage within six
-       cycles of a stop. An answer one ``sample_clk`` cycle early or late lies inside the
-       synchronisers' own one-cycle uncertainty, which the interface allows for.
-     - seeds 0, 2, 3, 4
+     - ``svc_cdc``: the busy term of ``take`` dropped
+     - Equivalent in operation. The sample side starts the same coefficient access again in each
+       cycle until it answers. A repeat writes the same word with the same data or reads it
+       again, because the held registers do not change until the next request starts, and every
+       repeat ends within five cycles. The next request reaches the sample side only after the
+       acknowledge has gone round, nine or more ``sample_clk`` cycles later. Points cannot hold an
+       access back, because they leave the coefficient stage within six cycles of a stop. Under a
+       sample reset the ERROR comes one ``sample_clk`` cycle early, inside the synchronisers' own
+       one-cycle uncertainty.
+     - seed 0
    * - M3
      - ``svc_coef``: the access read register loads in every cycle
      - Only the answer to a coefficient write changes, and it shows on ``ahb_hrdata`` in the last
@@ -246,3 +245,10 @@ from the RTL, and the draws in which it was seen, which ``runs/mutants.rst`` rec
        (48 s for the wrap), which no bench run reaches. The bench may not reach inside the
        design to preset the count.
      - seed 5
+   * - M6
+     - ``svc_coef``: the access command loads in every cycle without a request
+     - Equivalent in operation. The command registers then follow the held command, which
+       changes only when a new request starts. That is nine or more ``sample_clk`` cycles after
+       the access ends, and after a fabric reset at least ten cycles after the withdrawal, while an
+       access ends within seven.
+     - seed 3

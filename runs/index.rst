@@ -64,6 +64,15 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - 1,039
      - 0
      - 435,827
+   * - :doc:`mutants`
+     - 209216d
+     - bench, coverage and mutant draws of seeds 0 to 3, before and after the new tests
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
 
 Sign-off's main figures of the last whole run are kept in ``signoff.csv``, which
 ``signoff run --record`` writes.

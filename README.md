@@ -86,16 +86,14 @@ Flat timing across a hierarchy does not apply: the block is flat, and sign-off t
 
 - Paths that touch the SRAMs, and the macros' share of power, rest on the macros' typical-only
   views and are estimates.
-- The testbench never places a `sweep_start` inside a write to `CTRL`, and it compares only the
-  index and flags of points still in flight at a settings load, whose values the specification
-  leaves open. `MERGE_HOLD` is checked exactly only after a `STATUS` clear inside a sweep.
-  `GRID_STEP` = 0, a `RATIO` outside 16 to 64, writes to `POINTS` and the wrap of `POINTS` are
-  not tested.
-- Mutant draws leave a few survivors, listed by each run: the test-mode path of the reset
-  select (the bench runs only in operation), a stage of the returned sample-state synchroniser,
-  the hand-over's busy term, the reset of the alignment's direction history, a term of the grid
-  loop's direction offset, and one bit of the held `GRID_STEP`, whose survival is not explained
-  yet. Every draw tried passed the bars.
+- The testbench compares only the index and flags of points still in flight at a settings load,
+  whose values the specification leaves open. `MERGE_HOLD` is checked exactly only after a
+  `STATUS` clear inside a sweep. The wrap of `POINTS` is not reached, since it takes 2^32 points
+  (48 s of sample time). `GRID_STEP` = 0 is not allowed; the bench checks only that the block
+  follows its grid rules there and does not hang.
+- Mutant draws can still leave survivors. Those that no test of the specified behaviour can
+  catch are explained in `doc/design_review.rst`, and the draws, with the survivors not yet
+  analysed, are in `runs/mutants.rst`. Every draw tried passed the bars.
 - The scan shift simulation checks shift connectivity only; no capture patterns were run.
 - The Liberty views of the block state 25 C and 1.8 V in their headers at every corner, and they
   leave out path exceptions with `-through` or `-to`.
