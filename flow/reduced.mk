@@ -5,10 +5,11 @@ REDUCED_DIR = build/$(REDUCED)
 REDUCED_CONFIG = signoff/$(REDUCED).toml
 REDUCED_VIEW_DIR = $(REDUCED_DIR)/views
 
-# Placement goes on from the base's places. The same cells in 7% less room fill the free area to
-# 0.61, so the density target is raised from the base's 0.65; at 0.65 the cells were spread so
-# evenly that global routing overflowed in the macro channels.
-REDUCED_PLACE_DENSITY = 0.70
+# Placement goes on from the base's places at the base's density. At 0.70 the passage above
+# u_delay3 was packed up to the target and global routing overflowed on its local nets. At 0.65
+# the cells spread into the tie rows and loaded the macro channels until the outline stage kept
+# global placement out of those rows.
+REDUCED_PLACE_DENSITY = 0.65
 
 # The stages after the outline are the base's scripts on the reduced folder. The base's chains
 # are joined again after global placement from the list that the outline stage writes, and the

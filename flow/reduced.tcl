@@ -237,6 +237,35 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
+# Keep global placement out of the tie rows under the delay macros. They are a dead end that
+# only the channels and the block's edges lead out of, and at the lower density that the strip
+# needs, the cells spread into them loaded both channels. The port-1 ties are moved into these
+# rows after global placement, and the legalizer may still use them.
+set tie_top [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $delay_master} {
+    set tie_top [expr {min($tie_top, [[$inst getBBox] yMin] - [dbu $halo])}]
+  }
+}
+[odb::dbBlockage_create $block [$core xMin] [$core yMin] $core_x $tie_top] setSoft
+
+# Keep global placement out of the corner below the lower coefficient macro's east edge, as out of
+# the channels' mouths. Every route between the east column and the rest of the block turns
+# there, and repair buffers on those routes crowded it.
+set coef_low ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $coef_master && ($coef_low eq "" || [[$inst getBBox] yMin] < [[$coef_low getBBox] yMin])} {
+    set coef_low $inst
+  }
+}
+set coef_box [$coef_low getBBox]
+set corner [odb::dbBlockage_create $block \
+  [expr {[$coef_box xMax] - [dbu $mouth_depth]}] [expr {[$coef_box yMin] - [dbu [expr {$halo + $mouth_reach}]]}] \
+  [expr {[$coef_box xMax] + [dbu [expr {$halo + $mouth_reach}]]}] [expr {[$coef_box yMin] + [dbu $mouth_depth]}]]
+$corner setSoft
+puts [format "reduced: tie rows up to %.2f um and the corner below the east edge of %s kept free of global placement" \
+  [expr {$tie_top / 1000.0}] [$coef_low getName]]
+
 # Make the tracks again for the narrower die
 foreach grid [$block getTrackGrids] {
   odb::dbTrackGrid_destroy $grid
