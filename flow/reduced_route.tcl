@@ -5,18 +5,64 @@ read_stage routed
 set ::clock_tree_built 1
 read_timing
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+set drc_report $results/route_drc.rpt
 
 # Repair slew and load on the extracted wires at the slow corner's RC. Round the narrower east
 # column the router took some long nets further than their global routes, and their slew came
 # out over the limit, where the base had its margin left.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set drc_report $results/route_drc.rpt
-repair_routed_timing -skip_hold \
-  -extract_args [list -ext_model_file $::env(RC_RULES)] \
-  -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin -case_ports] \
-  -route_args [list -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations]
+proc repair_routed {} {
+  global slew_margin cap_margin drc_report min_routing_layer max_routing_layer route_iterations
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  repair_routed_timing -skip_hold \
+    -extract_args [list -ext_model_file $::env(RC_RULES)] \
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin -case_ports] \
+    -route_args [list -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
+      -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations]
+  global_connect
+}
+repair_routed
+
+# Give setup slack back for area on the extracted wires, and route the changed nets again. The
+# repair at global route sizes up thousands of cells on paths that meet, which took the reduced
+# revision over its utilization. The routed repair's own recovery overshot its aim and was taken
+# back, and so was this one on wires that still broke the slew limit, so it follows that repair.
+# It gives the slack back in one step or not at all: at a margin of 0.1 ns it recovered nothing.
+# Incremental routing drops the parasitics that it finds, so extraction comes after its start.
+set recover_margin 0.05
+set area_before [cell_area]
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+extract_parasitics -ext_model_file $::env(RC_RULES)
+repair_timing -recover_power 100 -setup_margin $recover_margin
+legalize
+
+# Take the wires off the cells that legalization moved; the repair already took them off the nets
+# that it changed
+set moved 0
+foreach inst [$block getInsts] {
+  if {![dict exists $places [$inst getName]] || [dict get $places [$inst getName]] eq [$inst getLocation]} {
+    continue
+  }
+  incr moved
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations
 global_connect
+puts [format "route: cell area %.0f um2 after recovery, %.0f um2 before; %d cells moved" [cell_area] $area_before $moved]
+
+# Repair the limits that smaller cells broke
+repair_routed
 
 # Report the repaired design and count what the router left
 report_scenes routed
