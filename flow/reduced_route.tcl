@@ -31,6 +31,30 @@ repair_routed
 # Incremental routing drops the parasitics that it finds, so extraction comes after its start.
 set recover_margin 0.05
 set area_before [cell_area]
+
+# Keep the recovery off the buffers of test_mode. Case analysis holds it, so the timer gives these
+# nets no slew, and a buffer that the recovery shrank drove the reset select at 2.19 ns (at most
+# 0.75 ns at sign-off).
+set held {}
+set pending [list [[$block findBTerm test_mode] getNet]]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {__(clk)?(buf|inv)} [[$inst getMaster] getName]] || $inst in $held} {
+      continue
+    }
+    lappend held $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 set places [dict create]
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
@@ -55,11 +79,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 global_route -end_incremental
 detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations
 global_connect
-puts [format "route: cell area %.0f um2 after recovery, %.0f um2 before; %d cells moved" [cell_area] $area_before $moved]
+puts [format "route: cell area %.0f um2 after recovery, %.0f um2 before; %d cells moved, %d test_mode buffers held" \
+  [cell_area] $area_before $moved [llength $held]]
 
 # Repair the limits that smaller cells broke
 repair_routed
