@@ -64,6 +64,15 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - 1,039
      - 0
      - 435,827
+   * - :doc:`reduced_overflow`
+     - 4a3d1ab
+     - reduced outline, sign-off timing, routing and DRC
+     - +0.188
+     - 0
+     - +0.074
+     - 761
+     - 0
+     - 432,799
 
 Sign-off's main figures of the last whole run are kept in ``signoff.csv``, which
 ``signoff run --record`` writes.
