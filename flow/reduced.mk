@@ -5,16 +5,21 @@ REDUCED_DIR = build/$(REDUCED)
 REDUCED_CONFIG = signoff/$(REDUCED).toml
 REDUCED_VIEW_DIR = $(REDUCED_DIR)/views
 
-# Placement goes on from the base's places. The same cells in 7% less room fill the free area to
-# 0.61, so the density target is raised from the base's 0.65; at 0.65 the cells were spread so
-# evenly that global routing overflowed in the macro channels.
-REDUCED_PLACE_DENSITY = 0.70
+# Placement goes on from the base's places at the base's density. At 0.70 the passage above
+# u_delay3 was packed up to the target and global routing overflowed on its local nets. At 0.65
+# the cells spread into the tie rows and loaded the macro channels until the outline stage kept
+# global placement out of those rows.
+REDUCED_PLACE_DENSITY = 0.65
+
+# Inverting buffers are barred as well. At 0.65 timing-driven placement put a bufinv_8 between a
+# chain's tail and its scan_out, where the floorplan check traces buffers and inverters only.
+REDUCED_DONT_USE = $(DONT_USE_CELLS) sky130_fd_sc_hd__bufinv_*
 
 # The stages after the outline are the base's scripts on the reduced folder. The base's chains
 # are joined again after global placement from the list that the outline stage writes, and the
 # logic is kept as frozen by a setting that the outline stage stores in the database.
 REDUCED_ENV = $(LAYOUT_ENV) RESULTS=$(REDUCED_DIR) BASE_RESULTS=$(BUILD) SCAN_LINKS=$(REDUCED_DIR)/scan_links.txt \
-  PLACE_INCREMENTAL=1 PLACE_DENSITY=$(REDUCED_PLACE_DENSITY)
+  PLACE_INCREMENTAL=1 PLACE_DENSITY=$(REDUCED_PLACE_DENSITY) DONT_USE="$(REDUCED_DONT_USE)"
 
 .PHONY: reduced reduced-views reduced-check reduced-signoff reduced-clean
 
