@@ -11,15 +11,11 @@ REDUCED_VIEW_DIR = $(REDUCED_DIR)/views
 # global placement out of those rows.
 REDUCED_PLACE_DENSITY = 0.65
 
-# Inverting buffers are barred as well. At 0.65 timing-driven placement put a bufinv_8 between a
-# chain's tail and its scan_out, where the floorplan check traces buffers and inverters only.
-REDUCED_DONT_USE = $(DONT_USE_CELLS) sky130_fd_sc_hd__bufinv_*
-
 # The stages after the outline are the base's scripts on the reduced folder. The base's chains
 # are joined again after global placement from the list that the outline stage writes, and the
 # logic is kept as frozen by a setting that the outline stage stores in the database.
 REDUCED_ENV = $(LAYOUT_ENV) RESULTS=$(REDUCED_DIR) BASE_RESULTS=$(BUILD) SCAN_LINKS=$(REDUCED_DIR)/scan_links.txt \
-  PLACE_INCREMENTAL=1 PLACE_DENSITY=$(REDUCED_PLACE_DENSITY) DONT_USE="$(REDUCED_DONT_USE)"
+  PLACE_INCREMENTAL=1 PLACE_DENSITY=$(REDUCED_PLACE_DENSITY)
 
 .PHONY: reduced reduced-views reduced-check reduced-signoff reduced-clean
 

@@ -407,10 +407,10 @@ proc repeated_nets {net {inverted 0} {depth 0}} {
   }
   foreach iterm [$net getITerms] {
     set master_name [[[$iterm getInst] getMaster] getName]
-    if {![$iterm isInputSignal] || ![regexp {__(clk)?(buf|bufbuf|inv|invlp|dly\w+)_\d+$} $master_name]} {
+    if {![$iterm isInputSignal] || ![regexp {__(clk)?(buf|bufbuf|bufinv|inv|invlp|dly\w+)_\d+$} $master_name]} {
       continue
     }
-    set inverter [regexp {__(clk)?inv(lp)?_\d+$} $master_name]
+    set inverter [regexp {__(clk)?(bufinv|inv|invlp)_\d+$} $master_name]
     set output [[$iterm getInst] findITerm [expr {$inverter ? "Y" : "X"}]]
     if {$output ne "NULL" && [$output getNet] ne "NULL"} {
       lappend nets {*}[repeated_nets [$output getNet] [expr {$inverted ^ $inverter}] [expr {$depth + 1}]]
