@@ -112,3 +112,10 @@ reduced revision with the same figures, passed again and compared its figures wi
 The same target ran the floorplan check on the placed and final designs (0 failed each) and the
 project's own checks on the reduced netlist: ``scan-sim`` (16 chains, 6,560 flip-flops),
 ``reset-sim`` (six runs) and ``clock-report`` all passed.
+
+Later runs
+----------
+
+The reduced revision is now built at a density of 0.65 with soft blockages over the tie rows and
+the corner below ``u_coef_lo`` (:doc:`reduced_overflow`), and from the base on the L die
+(:doc:`l_outline`). The figures above are those of commit e08dd84.

@@ -262,3 +262,14 @@ The area recovery gives the slack back in one step or not at all, and at a margi
 recovered nothing, so it runs at 0.05 ns. It leaves +0.067 ns of setup at ss on the routed
 estimate. A new start database, such as the base's coming L outline, may land on the other side
 of that step, and the utilization and the setup margin should then be checked again.
+
+On the L base
+-------------
+
+Rebuilt from the base on the L die (:doc:`l_outline`, with the tree of :doc:`clock_skew`) and with
+``bufinv`` cells allowed again, since the floorplan check now traces them on the chains, the
+reduced revision ended global routing with 773 gcells over the adjusted capacity (the base 553).
+The routed recovery took the cell area from 447,742 to 435,820 um2, and the whole sign-off passed
+with +0.164 ns of setup at ss, +0.082 ns of hold and 47.7% of the free area (``runs/release.rst``).
+Without the recovery the revision would stand at 49.0%, over the 48.3% that the floorplan check
+and the configuration's goal allow.
