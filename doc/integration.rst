@@ -170,8 +170,8 @@ Balance the chip's clock tree against the insertion delay below, which is the me
 the block's clock pin to its registers' clock pins, without derates. Skew is the spread of the
 registers' latencies. The six SRAMs are on the ``sample_clk`` tree, and their latencies, which
 rest on the macros' typical view at every corner, are estimates. The figures come from
-``make clock-report`` on the layouts of commit 4a4d59e in the hand-off build, and will be
-replaced by those of the release run.
+``make clock-report`` on the final layouts of the release run (``runs/release.rst``), each
+corner with its own extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -185,49 +185,49 @@ replaced by those of the release run.
      - reduced, skew (ns)
    * - ss_100C_1v60
      - ``sample_clk``
-     - 3.292
-     - 0.245
-     - 2.851
-     - 0.274
+     - 2.728
+     - 0.153
+     - 3.059
+     - 0.156
    * - ss_100C_1v60
      - ``fabric_clk``
-     - 3.347
-     - 0.043
-     - 3.044
+     - 2.743
      - 0.032
+     - 3.088
+     - 0.089
    * - tt_025C_1v80
      - ``sample_clk``
-     - 1.827
-     - 0.166
-     - 1.590
-     - 0.148
+     - 1.521
+     - 0.083
+     - 1.678
+     - 0.079
    * - tt_025C_1v80
      - ``fabric_clk``
-     - 1.947
-     - 0.034
-     - 1.770
-     - 0.026
+     - 1.576
+     - 0.013
+     - 1.811
+     - 0.050
    * - ff_n40C_1v95
      - ``sample_clk``
-     - 1.227
-     - 0.131
-     - 1.074
-     - 0.111
+     - 1.026
+     - 0.062
+     - 1.121
+     - 0.056
    * - ff_n40C_1v95
      - ``fabric_clk``
-     - 1.310
-     - 0.022
-     - 1.195
-     - 0.018
+     - 1.059
+     - 0.008
+     - 1.214
+     - 0.031
    * - ss_100C_1v60
      - ``sample_clk`` at the SRAMs
-     - 3.273 (estimate)
-     - 0.237
-     - 2.814 (estimate)
-     - 0.249
+     - 2.707 (estimate)
+     - 0.114
+     - 3.024 (estimate)
+     - 0.124
 
 ``sample_clk`` has 6,292 registers and ``fabric_clk`` 268. Note that the reduced revision's trees
-are 0.3 to 0.45 ns shorter at ss than the base's, so a chip tree balanced for one revision must be
+are about 0.33 ns longer at ss than the base's, so a chip tree balanced for one revision must be
 balanced again for the other. In the shift mode the tester drives one clock into both pins, and
 the two trees then differ by the gap between their means.
 
