@@ -308,7 +308,8 @@ the shift mode holds both at 1. Read the SDC of the corner that your session tim
 clocks propagated. The hand-off check reads each of them in ``sta`` in a session that may source
 no file, and fails on any error or warning.
 
-The reference arrivals written into the SDCs are these (ns, early and late).
+The reference arrivals written into the SDCs are these (ns, early and late), from the run of
+``make handoff`` on the release layouts.
 
 .. list-table::
    :header-rows: 1
@@ -320,40 +321,40 @@ The reference arrivals written into the SDCs are these (ns, early and late).
      - reduced
    * - ss_100C_1v60
      - ``sample_clk``
-     - 3.127, 3.456
-     - 2.709, 2.994
+     - 2.591, 2.864
+     - 2.906, 3.211
    * - ss_100C_1v60
      - ``fabric_clk``
-     - 3.176, 3.510
-     - 2.892, 3.197
+     - 2.606, 2.880
+     - 2.917, 3.224
    * - ss_100C_1v60
      - shift clock
-     - 3.129, 3.458
-     - 2.716, 3.002
+     - 2.592, 2.865
+     - 2.907, 3.213
    * - tt_025C_1v80
      - ``sample_clk``
-     - 1.735, 1.918
-     - 1.511, 1.670
+     - 1.445, 1.597
+     - 1.594, 1.762
    * - tt_025C_1v80
      - ``fabric_clk``
-     - 1.849, 2.044
-     - 1.681, 1.858
+     - 1.497, 1.655
+     - 1.716, 1.897
    * - tt_025C_1v80
      - shift clock
-     - 1.740, 1.923
-     - 1.518, 1.678
+     - 1.447, 1.600
+     - 1.600, 1.768
    * - ff_n40C_1v95
      - ``sample_clk``
-     - 1.165, 1.288
-     - 1.020, 1.128
+     - 0.974, 1.077
+     - 1.065, 1.177
    * - ff_n40C_1v95
      - ``fabric_clk``
-     - 1.244, 1.375
-     - 1.136, 1.255
+     - 1.006, 1.112
+     - 1.153, 1.275
    * - ff_n40C_1v95
      - shift clock
-     - 1.169, 1.292
-     - 1.025, 1.133
+     - 0.976, 1.078
+     - 1.069, 1.181
 
 Timing views
 ------------
@@ -373,8 +374,12 @@ already hold the block's 5% derates. Give the ``svc`` instance cell derates of 0
 
 The hand-off check times each view in a wrapper with the hand-off SDC of its corner and compares
 every port's setup and hold slack with the routed block's at that corner (netlist, SPEF and the
-project's SDC, timed as sign-off times it). It fails where they differ by more than 30 ps. The
-run of ``make handoff`` at commit 05bcb63 passed on every corner of both revisions.
+project's SDC, timed as sign-off times it). It fails where a view's slack is more than 30 ps
+looser than the block's, or more than 100 ps tighter. A view can be tighter by up to a tree's
+skew, because its arcs merge a port's paths to registers of different clock latency. The reduced
+revision's ``fabric_clk`` tree spreads 0.089 ns at ss. The run of ``make handoff`` on the release
+layouts passed on every corner of both revisions. A negative difference is a view tighter than the
+block.
 
 .. list-table::
    :header-rows: 1
@@ -384,17 +389,17 @@ run of ``make handoff`` at commit 05bcb63 passed on every corner of both revisio
      - base, largest difference
      - reduced, largest difference
    * - ss_100C_1v60
-     - 13 ps (setup, ``adc_det3[7]``)
-     - 24 ps (hold, ``sweep_dir``)
+     - -12 ps (setup, ``sweep_dir``), -21 ps (hold, ``ahb_hsel``)
+     - -23 ps (setup, ``sweep_dir``), -78 ps (hold, ``ahb_hready``)
    * - tt_025C_1v80
-     - 9 ps (setup, ``sweep_dir``)
-     - 15 ps (hold, ``sweep_dir``)
+     - -5 ps (setup, ``sweep_dir``), +7 ps (hold, ``sweep_dir``)
+     - -11 ps (setup, ``sweep_dir``), -55 ps (hold, ``ahb_hready``)
    * - ff_n40C_1v95
-     - 8 ps (hold, ``ahb_htrans[1]``)
-     - 10 ps (hold, ``sweep_dir``)
+     - -5 ps (setup, ``sweep_dir``), -10 ps (hold, ``ahb_hsel``)
+     - -6 ps (setup, ``sweep_start``), -32 ps (hold, ``ahb_hready``)
 
-The ``ff_n40C_1v95`` view timed at ``ss_100C_1v60`` missed the block by up to 5.7 ns and failed
-the check, as it should.
+In ``make handoff-bad-inputs`` the base's ``ff_n40C_1v95`` view timed at ``ss_100C_1v60`` had 747
+of 762 port slacks outside these bounds and failed the check, as it should.
 
 The views hold no path exceptions. These matter at the boundary:
 

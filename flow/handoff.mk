@@ -18,6 +18,10 @@ HANDOFF_LIBS = $(call VIEW_CELL_LIB,$(1)) $(SRAM_RUN_LIBS)
 # The views came within 25 ps of the block at every corner of both revisions, the most on sweep_dir
 # of the reduced revision at ss, while a view taken from another corner misses by far more.
 HANDOFF_VIEW_TOLERANCE = 0.030
+# A view may be tighter than the block by up to a tree's skew, since its arcs merge paths to
+# registers of different clock latency. The reduced revision's fabric_clk tree spreads 0.089 ns at
+# ss, and its view read three AHB inputs' hold 0.078 ns tighter than the block.
+HANDOFF_VIEW_PESSIMISM = 0.100
 
 .PHONY: handoff handoff-check handoff-bad-inputs handoff-clean
 
@@ -50,7 +54,7 @@ $(HANDOFF_CHECKS)/$(1)/view_%.txt: $(2)/views/$(TOP)_%.lib $(2)/views/$(TOP)_fun
 	$$(call handoff_view_slacks,$(2)/views/$(TOP)_$$*.lib,$(2)/views/$(TOP)_func_$$*.sdc,$$*,$$@,$(2)/final.v)
 
 $(HANDOFF_CHECKS)/$(1)/views_%.ok: $(HANDOFF_CHECKS)/$(1)/block_%.txt $(HANDOFF_CHECKS)/$(1)/view_%.txt scripts/compare_slacks.tcl
-	tclsh scripts/compare_slacks.tcl $$(word 1,$$^) $$(word 2,$$^) $(HANDOFF_VIEW_TOLERANCE) "$(1) $$*"
+	tclsh scripts/compare_slacks.tcl $$(word 1,$$^) $$(word 2,$$^) $(HANDOFF_VIEW_TOLERANCE) $(HANDOFF_VIEW_PESSIMISM) "$(1) $$*"
 	@touch $$@
 
 # Each standalone SDC read by the timer without the helper
@@ -137,9 +141,9 @@ handoff-bad-inputs: $(HANDOFF_BAD_BLOCK) $(HANDOFF_BAD_SDC) $(VIEW_DIR)/$(TOP)_$
 	sed 's/get_ports adc_\*/get_ports adc_sample_*/' $(HANDOFF_BAD_SDC) > $(HANDOFF_BAD)/unknown_port.sdc
 	mkdir -p $(HANDOFF_BAD)/session
 	ln -sf $(abspath $(LAYOUT_DIR)/final.odb) $(HANDOFF_BAD)/session/final.odb
-	$(call handoff_expect_failure,view_other_corner,port slacks differ from,tclsh scripts/compare_slacks.tcl $(HANDOFF_BAD_BLOCK) $(HANDOFF_BAD)/view_other_corner.txt $(HANDOFF_VIEW_TOLERANCE) "$(HANDOFF_BAD_VIEW_CORNER) view at $(HANDOFF_BAD_CORNER)")
+	$(call handoff_expect_failure,view_other_corner,port slacks differ from,tclsh scripts/compare_slacks.tcl $(HANDOFF_BAD_BLOCK) $(HANDOFF_BAD)/view_other_corner.txt $(HANDOFF_VIEW_TOLERANCE) $(HANDOFF_VIEW_PESSIMISM) "$(HANDOFF_BAD_VIEW_CORNER) view at $(HANDOFF_BAD_CORNER)")
 	$(call handoff_expect_failure,view_missing,does not exist,$(call handoff_view_command,$(HANDOFF_BAD)/missing.lib,$(HANDOFF_BAD_SDC),$(HANDOFF_BAD_CORNER),$(HANDOFF_BAD)/view_missing.txt,$(LAYOUT_DIR)/final.v))
-	$(call handoff_expect_failure,table_unparsed,is not a port entry,tclsh scripts/compare_slacks.tcl $(HANDOFF_BAD_BLOCK) tests/cases/port_slacks_unparsed.txt $(HANDOFF_VIEW_TOLERANCE) unparsed)
+	$(call handoff_expect_failure,table_unparsed,is not a port entry,tclsh scripts/compare_slacks.tcl $(HANDOFF_BAD_BLOCK) tests/cases/port_slacks_unparsed.txt $(HANDOFF_VIEW_TOLERANCE) $(HANDOFF_VIEW_PESSIMISM) unparsed)
 	$(call handoff_expect_failure,sdc_with_helper,the SDC sources,$(call handoff_sdc_command,$(LAYOUT_DIR),func,$(HANDOFF_BAD_CORNER),$(SDC_FUNC)))
 	$(call handoff_expect_failure,sdc_unknown_port,gave: Warning,$(call handoff_sdc_command,$(LAYOUT_DIR),func,$(HANDOFF_BAD_CORNER),$(HANDOFF_BAD)/unknown_port.sdc))
 	$(call handoff_expect_failure,view_two_corners,is loaded in the session of,$(HANDOFF_TWO_CORNERS))

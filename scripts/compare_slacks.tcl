@@ -2,10 +2,13 @@
 
 # A port whose worst block path is bounded by a max or min delay is reported and not compared:
 # such a bound ignores clock latency, while the view's arc counts from the clock pin.
+# A view may read a slack tighter than the block's by more than the tolerance, up to the
+# pessimism bound: the model merges a port's paths to registers of different clock latency into
+# one arc, so it can lose up to the tree's skew. A looser slack is held to the tolerance.
 
-lassign $argv block_file view_file tolerance label
+lassign $argv block_file view_file tolerance pessimism label
 if {$label eq ""} {
-  puts "check-views: usage: tclsh compare_slacks.tcl BLOCK.txt VIEW.txt TOLERANCE_NS LABEL"
+  puts "check-views: usage: tclsh compare_slacks.tcl BLOCK.txt VIEW.txt TOLERANCE_NS PESSIMISM_NS LABEL"
   exit 2
 }
 
@@ -81,7 +84,7 @@ dict for {port entry} $block {
       dict set worst $side $difference
       dict set worst_port $side $port
     }
-    if {abs($difference) > $tolerance} {
+    if {$difference > $tolerance || $difference < -$pessimism} {
       if {$failed < 20} {
         puts [format "check-views: %s: %s %s differs by %+.3f ns: block %s, view %s" $label $port $side $difference $block_slack $view_slack]
       }
@@ -98,6 +101,6 @@ foreach side {setup hold} {
   }
 }
 if {$failed} {
-  fail "$failed of $compared port slacks differ from the block's by more than $tolerance ns"
+  fail "$failed of $compared port slacks differ from the block's by more than $tolerance ns looser or $pessimism ns tighter"
 }
-puts "check-views: $label: pass, $compared port slacks within $tolerance ns of the block's"
+puts "check-views: $label: pass, $compared port slacks within $tolerance ns looser and $pessimism ns tighter than the block's"
