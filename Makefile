@@ -164,6 +164,7 @@ ci:
 # The reduced revision is built from the base's final database and signed off after it.
 signoff: $(LAYOUT_FINAL)
 	status=0; signoff run $(SIGNOFF_CONFIG) || status=$$?; \
+	$(MAKE) layout-check LAYOUT_CHECK_DEF=$(BUILD)/final.def || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) CHECK_NETLIST=$(BUILD)/final.v || status=1;) \
 	$(MAKE) reduced-signoff || status=1; \
 	exit $$status

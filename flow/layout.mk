@@ -123,11 +123,15 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py $(SRAM_RUN_LEFS)
 	    -rd layouts="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)" \
 	    2>&1 | tee $(LAYOUT_DIR)/gds.log
 
-# Targets of sign-off; flow/handoff.mk lists those of the hand-off
-LAYOUT_FINAL = $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(SRAM_RUN_LEFS)
+# Targets of sign-off; flow/handoff.mk lists those of the hand-off. The clock report reads each
+# corner's SPEF, which the views stage extracts.
+LAYOUT_FINAL = $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(SRAM_RUN_LEFS) $(VIEW_SPEFS)
+
+# Floorplan and scan check, on the placed design unless LAYOUT_CHECK_DEF names another
+LAYOUT_CHECK_DEF ?= $(LAYOUT_DIR)/placed.def
 
 layout-check: $(LAYOUT_DIR)/placed.odb scripts/check_floorplan.tcl
-	$(LAYOUT_ENV) DEF_FILE=$(LAYOUT_DIR)/placed.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	$(LAYOUT_ENV) DEF_FILE=$(LAYOUT_CHECK_DEF) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # Notch check: no cell, row, pin, wire or obstruction of the block in the notch, and the L as the
 # footprint of the abstract. The placed design is checked without an abstract (NOTCH_LEF empty).
