@@ -100,6 +100,15 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - 761
      - 0
      - 432,799
+   * - :doc:`release`
+     - 76c3f73
+     - make signoff from a clean checkout: both sign-offs pass, the base's clock report fails
+     - +0.932 base, +0.164 reduced
+     - 0
+     - +0.101 base, +0.082 reduced
+     - 553 base, 773 reduced
+     - 0 sign-off (2 router markers on the notch pins in each)
+     - 439,981 base, 435,983 reduced
 
 Sign-off's main figures of the last whole run are kept in ``signoff.csv``, which
 ``signoff run --record`` writes.
