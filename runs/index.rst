@@ -109,6 +109,15 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - 553 base, 773 reduced
      - 0 sign-off (2 router markers on the notch pins in each)
      - 439,981 base, 435,983 reduced
+   * - :doc:`release`
+     - 4ec321c
+     - release 1.0: make signoff from a clean checkout, both revisions pass, then both --release runs pass
+     - +0.932 base, +0.164 reduced
+     - 0
+     - +0.101 base, +0.082 reduced
+     - 553 base, 773 reduced
+     - 0 sign-off (2 router markers on the notch pins in each)
+     - 439,981 base, 435,983 reduced
 
 Sign-off's main figures of the last whole run are kept in ``signoff.csv``, which
 ``signoff run --record`` writes.

@@ -10,10 +10,10 @@ block at 90 MHz with six SRAM macros in an L-shaped outline, programmed over AHB
 ![routed layout of the base revision](runs/final.png)
 
 This is release 1.0 of the block. Both revisions, the base and the reduced revision with the
-trace averager's east strip, are signed off: a `make signoff` from a clean checkout of the release
-commit that `runs/release.rst` names rebuilt both from the RTL to GDS and ended with SIGNOFF PASS
-for each, with every project check passing, and the `--release` run of each passed too. Later
-commits add run records only.
+trace averager's east strip, are signed off: a `make signoff` from a clean checkout of commit
+4ec321c, the release commit, rebuilt both from the RTL to GDS and ended with SIGNOFF PASS for
+each, with every project check passing, and the `--release` run of each passed too
+(`runs/release.rst`). The commit after it adds the release record and names the commit here.
 
 ## Targets and results
 
