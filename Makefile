@@ -123,6 +123,7 @@ LAYOUT_SDC = $(SDC_FUNC)
 -include flow/layout.mk
 include scripts/checks.mk
 include flow/reduced.mk
+include flow/eco.mk
 PLACED_DEF ?= $(BUILD)/placed.def
 PLACED_NETLIST ?= $(BUILD)/placed.v
 

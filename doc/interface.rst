@@ -160,8 +160,9 @@ the sample domain answers, typically 6 to 9 ``fabric_clk`` cycles.
      - ``GRID_STEP``
      - fabric
      - 0x004000
-     - bits 23:0, grid pitch S in fine turns, unsigned with 16 fraction bits. 0 is not allowed
-       (see `Grid crossing`_).
+     - bits 23:0, grid pitch S in fine turns, unsigned with 16 fraction bits. 0 is not allowed:
+       the ECO revisions refuse a start with it, and release 1.0 starts all the same (see
+       `Zero grid pitch`_).
    * - 0x014
      - ``LEAD``
      - fabric
@@ -211,8 +212,10 @@ its answer. The sample domain answers a request as follows.
    * - write ``CTRL`` with ``ENABLE`` = 1
      - OKAY. Loads every setting, clears ``STATUS`` bits 1:0 and ``POINTS``, ends any sweep and
        starts the corrector. Points follow the next ``sweep_start``.
+   * - write ``CTRL`` with ``ENABLE`` = 1 while ``GRID_STEP`` is 0 (ECO revisions)
+     - ERROR, without a request. Nothing changes (see `Zero grid pitch`_).
    * - write ``CTRL`` with ``ENABLE`` = 0
-     - OKAY. Stops the corrector and ends any sweep.
+     - OKAY. Stops the corrector and ends any sweep, whatever ``GRID_STEP`` holds.
    * - read ``STATUS``, ``POINTS``
      - OKAY with the value at the moment of the request
    * - write ``STATUS``
@@ -336,11 +339,43 @@ move by more than 2^15 turns in one sample. ``GRID_STEP`` must be at least half 
 abs(sigma), so that no more than two points are crossed in a sample while the merged phase moves
 smoothly.
 
-``GRID_STEP`` = 0 is not allowed, because it places every grid point at the start phase. The
-rules above still hold, so the block does not hang: the sweep gives point 0 with ``skip`` at its
-first sample, and after that a point with ``skip`` only in a sample whose interval contains the
-start phase again. The grid numbers of those points count the candidates passed and do not
-number the grid. The next write of ``CTRL`` with a pitch that is not 0 starts normally.
+``GRID_STEP`` = 0 is not allowed, because it places every grid point at the start phase.
+
+Zero grid pitch
+^^^^^^^^^^^^^^^
+
+The block comes in two releases with the same ports, registers and outlines. Release 1.0 (the
+base and reduced revisions) and release 1.1 (their ECO revisions) differ only in a start with
+``GRID_STEP`` = 0.
+
+In the ECO revisions a write of ``CTRL`` with ``ENABLE`` = 1 gets an ERROR response when the
+``GRID_STEP`` value that it carries is 0, and changes nothing. The value carried is the one that
+the register holds at the write's data phase, so a zero written by the transfer just before
+counts. The running state, the shadow settings, the sweep, ``STATUS``, ``POINTS`` and the ``CTRL``
+read-back stay as they were, whether the corrector was stopped or running. A write of ``CTRL`` with
+``ENABLE`` = 0 is served as usual, and so is a later start with a pitch that is not 0.
+
+The refusal is made on the fabric side and no request reaches the sample domain. The write's data
+arrives 10 ns into its 20 ns data phase, which leaves no time for a decision on ``ahb_hwdata`` to
+reach ``ahb_hreadyout`` or ``ahb_hresp`` in the same cycle. The hand-over already takes the data
+into its held registers at the edge that ends the first data-phase cycle, so the refusal is
+decided from the same data in that cycle and the slave's response registers take it at that edge.
+A refusal on the sample side would also have met timing, but it would have waited for the
+request's round trip and changed the sample side's load and clear logic. On the fabric side, no
+new signal crosses between the clocks, and the crossings stay those that the hand-over already
+has.
+
+The refused write sees one wait state (``ahb_hreadyout`` 0 and ``ahb_hresp`` 0) and then the
+two-cycle ERROR (``ahb_hresp`` 1 with ``ahb_hreadyout`` 0, then both 1). While the sample domain
+still ends an earlier request, which takes up to 6 ``fabric_clk`` cycles after a transfer to a
+*sample* register and up to 2 after a fabric reset, the wait lasts until that request has ended,
+as for every transfer that needs the hand-over.
+
+In release 1.0 the start is taken, and the rules above still hold, so the block does not hang:
+the sweep gives point 0 with ``skip`` at its first sample, and after that a point with ``skip``
+only in a sample whose interval contains the start phase again. The grid numbers of those points
+count the candidates passed and do not number the grid. The next write of ``CTRL`` with a pitch
+that is not 0 starts normally.
 
 Fraction and phase index
 ~~~~~~~~~~~~~~~~~~~~~~~~
