@@ -123,7 +123,6 @@ LAYOUT_SDC = $(SDC_FUNC)
 -include flow/layout.mk
 include scripts/checks.mk
 include flow/reduced.mk
-include flow/eco.mk
 PLACED_DEF ?= $(BUILD)/placed.def
 PLACED_NETLIST ?= $(BUILD)/placed.v
 
@@ -162,16 +161,22 @@ ci:
 
 # Sign-off
 # The project's own checks run even where the command fails, and either failure fails the target.
-# The reduced revision is built from the base's final database and signed off after it.
+# The reduced revision is built from the base's final database and signed off after it. The ECO
+# revisions follow from the routed databases of both, and their release bars are run last.
 signoff: $(LAYOUT_FINAL)
 	status=0; signoff run $(SIGNOFF_CONFIG) || status=$$?; \
 	$(MAKE) layout-check LAYOUT_CHECK_DEF=$(BUILD)/final.def || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) CHECK_NETLIST=$(BUILD)/final.v || status=1;) \
 	$(MAKE) reduced-signoff || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) eco-release || status=1; \
 	exit $$status
 
 # Hand-off views of both revisions
 include flow/handoff.mk
+
+# ECO revisions of both outlines
+include flow/eco.mk
 
 clean:
 	rm -rf $(BUILD)

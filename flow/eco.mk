@@ -3,8 +3,8 @@
 
 ECO_PATCHES = eco/refuse_zero_step.patch eco/bench.patch
 ECO_SOURCE_DIR = build/eco/src
-ECO_SOURCES = $(RTL) model/svc_model.sv $(sort $(wildcard tb/*.sv tb/*.svh))
-ECO_RTL = $(patsubst rtl/%,$(ECO_SOURCE_DIR)/rtl/%,$(RTL))
+ECO_SOURCES = $(ECO_FROZEN_RTL) model/svc_model.sv $(sort $(wildcard tb/*.sv tb/*.svh))
+ECO_RTL = $(patsubst rtl/%,$(ECO_SOURCE_DIR)/rtl/%,$(ECO_FROZEN_RTL))
 ECO_STAMP = $(ECO_SOURCE_DIR)/patched.sha256
 
 .PHONY: eco-sources
@@ -23,3 +23,108 @@ $(ECO_STAMP): $(STAMPS)/eco_sources.sha256
 	    patch -d $(ECO_SOURCE_DIR) -p1 --no-backup-if-mismatch --forward --batch < $$patch; \
 	done
 	cp -f $< $@
+
+# Synthesis of the patched RTL, the reference netlist of the ECO revisions
+ECO_FROZEN_RTL = $(sort $(wildcard rtl/*.sv))
+ECO_DIR = build/$(TOP)_eco
+ECO_SYNTH = $(ECO_DIR)/synth.v
+
+.PHONY: eco-synth
+
+eco-synth: eco-sources
+	$(MAKE) BUILD=$(ECO_DIR) RTL="$(ECO_RTL)" synth
+
+# Registers whose next state the patch changes
+# The refusal changes the hand-over's request and the AHB slave's response registers. The ECO
+# copies their fan-in cones from the patched netlist, and equivalence with that netlist proves
+# that no other register changed.
+ECO_REGISTERS = u_cdc.req u_ahb.hreadyout u_ahb.hresp
+
+# ECO stage and the stages after it, for one revision: its folder and the folder of its start
+define eco_revision
+$(1)/routed.odb: $(ECO_SYNTH) $(2)/routed.odb flow/eco.tcl flow/eco.mk $$(LAYOUT_TIMING)
+	mkdir -p $(1)
+	cp -f $(2)/scan_chains.txt $(2)/power_sources.toml $(1)/
+	$$(LAYOUT_ENV) RESULTS=$(1) START_DB=$(2)/routed.odb ECO_NETLIST=$(ECO_SYNTH) ECO_REGISTERS="$(ECO_REGISTERS)" \
+	    RC_RULES_SLOW=$$(call VIEW_RC_RULES,ss_100C_1v60) RC_RULES_FAST=$$(call VIEW_RC_RULES,ff_n40C_1v95) \
+	    $$(PNR_RUN) -log $(1)/eco.log flow/eco.tcl
+
+$(1)/final.odb $(1)/final.def $(1)/final.v $(1)/views/$(TOP).lef &: $(1)/routed.odb flow/final.tcl $$(LAYOUT_COMMON)
+	$$(LAYOUT_ENV) RESULTS=$(1) $$(PNR_RUN) -log $(1)/final.log flow/final.tcl
+
+$(1)/views/$(TOP)_%.lib $(1)/views/$(TOP)_%.spef: $(1)/final.odb flow/views.tcl scripts/liberty_corner.tcl $$(VIEW_SDC) $$(LAYOUT_TIMING)
+	$$(LAYOUT_ENV) RESULTS=$(1) CORNER=$$* CORNER_LIB_FILES="$$(call VIEW_CELL_LIB,$$*) $$(SRAM_RUN_LIBS)" \
+	    RC_RULES=$$(call VIEW_RC_RULES,$$*) VIEW_SDC_FILE=$$(VIEW_SDC) \
+	    $$(PNR_RUN) -log $(1)/views_$$*.log flow/views.tcl
+	tclsh scripts/liberty_corner.tcl $(1)/views/model/$(TOP)_$$*.lib $$(call VIEW_CELL_LIB,$$*) $$* $(1)/views/$(TOP)_$$*.lib
+
+$(1)/final.gds: $(1)/final.def flow/gds.py $$(SRAM_RUN_LEFS)
+	$$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$$< -rd gds_file=$$@ -rd top=$(TOP) \
+	    -rd technology=$$(PLATFORM_DIR)/sky130hd.lyt \
+	    -rd lef_files="$$(abspath $$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $$(SRAM_RUN_LEFS))" \
+	    -rd layouts="$$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $$(foreach macro,$$(SRAM_MACROS),$$(SRAM_DIR)/gds/$$(macro).gds)" \
+	    2>&1 | tee $(1)/gds.log
+endef
+
+ECO = $(TOP)_eco
+REDUCED_ECO = $(TOP)_reduced_eco
+ECO_REDUCED_DIR = build/$(REDUCED_ECO)
+
+$(eval $(call eco_revision,$(ECO_DIR),$(LAYOUT_DIR)))
+$(eval $(call eco_revision,$(ECO_REDUCED_DIR),$(REDUCED_DIR)))
+
+ECO_FINAL = $(foreach dir,$(ECO_DIR) $(ECO_REDUCED_DIR),$(dir)/final.def $(dir)/final.gds \
+    $(foreach corner,$(VIEW_CORNERS),$(dir)/views/$(TOP)_$(corner).lib $(dir)/views/$(TOP)_$(corner).spef))
+
+.PHONY: eco eco-layout
+
+# The patched netlist is made in a make of its own, so that the layout rules see it finished
+eco:
+	$(MAKE) eco-synth
+	$(MAKE) eco-layout
+
+eco-layout: $(ECO_FINAL)
+
+# Sign-off of the ECO revisions and the project's own checks on their layouts
+# The reset simulation runs the patched RTL beside each ECO netlist. The chains are the start's,
+# since the ECO stitches no flip-flop.
+ECO_CONFIG = signoff/$(ECO).toml
+ECO_REDUCED_CONFIG = signoff/$(REDUCED_ECO).toml
+ECO_CHECKS_BASE = CHECK_DIR=$(ECO_DIR)/checks CHECK_NETLIST=$(ECO_DIR)/final.v RTL="$(ECO_RTL)" \
+    CHECK_CHAINS=$(ECO_DIR)/scan_chains.txt CLOCK_DEF=$(ECO_DIR)/final.def \
+    CLOCK_SPEF=$(ECO_DIR)/views/$(TOP)_%.spef NOTCH_DEF=$(ECO_DIR)/final.def NOTCH_LEF=$(ECO_DIR)/views/$(TOP).lef
+ECO_CHECKS_REDUCED = CHECK_DIR=$(ECO_REDUCED_DIR)/checks CHECK_NETLIST=$(ECO_REDUCED_DIR)/final.v RTL="$(ECO_RTL)" \
+    CHECK_CHAINS=$(ECO_REDUCED_DIR)/scan_chains.txt CLOCK_DEF=$(ECO_REDUCED_DIR)/final.def \
+    CLOCK_SPEF=$(ECO_REDUCED_DIR)/views/$(TOP)_%.spef NOTCH_DEF=$(ECO_REDUCED_DIR)/final.def \
+    NOTCH_LEF=$(ECO_REDUCED_DIR)/views/$(TOP).lef
+
+.PHONY: eco-check eco-signoff eco-release
+
+# Floorplan and scan rules on both ECO layouts
+eco-check: $(ECO_DIR)/final.def $(ECO_REDUCED_DIR)/final.def scripts/check_floorplan.tcl
+	$(LAYOUT_ENV) DEF_FILE=$(ECO_DIR)/final.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	$(REDUCED_ENV) OUTLINE=reduced DEF_FILE=$(ECO_REDUCED_DIR)/final.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+eco-signoff: eco
+	status=0; \
+	signoff run $(ECO_CONFIG) --out build/signoff/$(ECO) || status=$$?; \
+	signoff run $(ECO_REDUCED_CONFIG) --out build/signoff/$(REDUCED_ECO) || status=$$?; \
+	$(MAKE) eco-check || status=1; \
+	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) $(ECO_CHECKS_BASE) || status=1;) \
+	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) $(ECO_CHECKS_REDUCED) || status=1;) \
+	exit $$status
+
+# Release bars of both ECO revisions
+eco-release: eco
+	status=0; \
+	signoff run $(ECO_CONFIG) --release --out build/signoff/$(ECO)-release || status=$$?; \
+	signoff run $(ECO_REDUCED_CONFIG) --release --out build/signoff/$(REDUCED_ECO)-release || status=$$?; \
+	exit $$status
+
+# Hand-off of the ECO revisions beside those of release 1.0
+HANDOFF_LAYOUT_$(ECO) = $(ECO_DIR)
+HANDOFF_LAYOUT_$(REDUCED_ECO) = $(ECO_REDUCED_DIR)
+$(foreach revision,$(ECO) $(REDUCED_ECO),$(eval $(call handoff_revision,$(revision),$(HANDOFF_LAYOUT_$(revision)))))
+.SECONDARY: $(foreach revision,$(ECO) $(REDUCED_ECO),$(foreach kind,block view,$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECKS)/$(revision)/$(kind)_$(corner).txt)))
+
+handoff: $(foreach revision,$(ECO) $(REDUCED_ECO),$(HANDOFF_ROOT)/$(revision)/$(TOP).sha256)

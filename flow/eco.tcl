@@ -1,0 +1,415 @@
+# Functional ECO of a routed svc database
+
+source [file join [file dirname [info script]] load.tcl]
+read_db $::env(START_DB)
+read_libraries
+set block [ord::get_db_block]
+set db [ord::get_db]
+set ::clock_tree_built 1
+read_timing
+
+# Time the routed design on extracted wires, the slow scenes with the slow corner's rules and the
+# fast scenes with the fast corner's
+proc report_extracted {stage} {
+  global results
+  foreach {rules scenes} [list $::env(RC_RULES_SLOW) {func_slow shift_slow} $::env(RC_RULES_FAST) {func_fast shift_fast}] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $results/$stage.spef
+    read_spef $results/$stage.spef
+    foreach scene $scenes {
+      puts [format "%s: %-10s setup %7.3f ns, tns %9.3f ns, hold %7.3f ns" $stage $scene \
+        [worst_slack -scene $scene -max] [total_negative_slack -scene $scene -max] [worst_slack -scene $scene -min]]
+    }
+  }
+  file delete $results/$stage.spef
+}
+report_extracted start
+set registers $::env(ECO_REGISTERS)
+puts "eco: start $::env(START_DB), reference $::env(ECO_NETLIST)"
+puts "eco: registers whose next state the patch changes: $registers"
+
+# Read the cells of the patched netlist
+# The synthesized netlist is flat: one module, cell instances with named pins, no assigns.
+set source [open $::env(ECO_NETLIST)]
+set text [read $source]
+close $source
+set reference [dict create]
+foreach {found master name body} [regexp -all -inline {\n\s*(sky130_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
+  set pins [dict create]
+  foreach {pin_found pin net} [regexp -all -inline {\.(\w+)\(\s*([^()]*?)\s*\)} $body] {
+    dict set pins $pin [string map {"\\" ""} $net]
+  }
+  dict set reference [string map {"\\" ""} $name] [list $master $pins]
+}
+unset text
+puts "eco: [dict size $reference] cells in the patched netlist"
+if {[dict size $reference] == 0} {
+  error "eco: no cells read from $::env(ECO_NETLIST)"
+}
+
+proc output_pin {master_name pin} {
+  set master [$::db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no master $master_name"
+  }
+  set mterm [$master findMTerm $pin]
+  if {$mterm eq "NULL"} {
+    error "eco: $master_name has no pin $pin"
+  }
+  return [expr {[$mterm getIoType] eq "OUTPUT"}]
+}
+
+proc sequential {master_name} {
+  set master [$::db findMaster $master_name]
+  if {[$master isBlock]} {
+    return 1
+  }
+  return [regexp {__(s?e?df|dl|sdlclkp|dlclkp)} $master_name]
+}
+
+# Find the driver of each net of the patched netlist
+# The macros' bus pins are not split, so a cone that reaches a macro's output stops with an error
+# at that net.
+set drivers [dict create]
+dict for {name cell} $reference {
+  lassign $cell master pins
+  if {[[$db findMaster $master] isBlock]} {
+    continue
+  }
+  dict for {pin net} $pins {
+    if {[output_pin $master $pin]} {
+      dict set drivers $net [list $name $pin]
+    }
+  }
+}
+
+# Collect the combinational fan-in cone of each changed register
+# The cone stops at registers, macros, clock gates and ports, which the layout has under the
+# same names.
+set cone {}
+set leaves {}
+set pending {}
+set targets {}
+foreach register $registers {
+  set matches [lsearch -all -inline -glob [dict keys $reference] "$register\$*"]
+  if {[llength $matches] != 1} {
+    error "eco: register $register matches [llength $matches] cells of the patched netlist"
+  }
+  set cell [lindex $matches 0]
+  set net [dict get [lindex [dict get $reference $cell] 1] D]
+  lappend targets $cell $net
+  lappend pending $net
+}
+set visited [dict create]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  if {[dict exists $visited $net]} {
+    continue
+  }
+  dict set visited $net 1
+  if {![dict exists $drivers $net]} {
+    lappend leaves $net
+    continue
+  }
+  lassign [dict get $drivers $net] name pin
+  lassign [dict get $reference $name] master pins
+  if {[sequential $master]} {
+    lappend leaves $net
+    continue
+  }
+  lappend cone $name
+  dict for {input input_net} $pins {
+    if {![output_pin $master $input]} {
+      lappend pending $input_net
+    }
+  }
+}
+puts "eco: cone of [llength $cone] cells and [llength $leaves] inputs"
+
+# Find the layout's net for each input of the cone
+# A register's output is taken at the register. An input port is taken behind its port buffer,
+# since every input port of the layout drives exactly one buffer.
+proc layout_net {net} {
+  global drivers reference block
+  if {[dict exists $drivers $net]} {
+    lassign [dict get $drivers $net] name pin
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: the layout has no cell $name"
+    }
+    set layout [[$inst findITerm $pin] getNet]
+    if {$layout eq "NULL"} {
+      error "eco: $name/$pin drives no net in the layout"
+    }
+    return $layout
+  }
+  set bterm [$block findBTerm $net]
+  if {$bterm eq "NULL"} {
+    error "eco: $net is neither driven in the patched netlist nor a port of the layout"
+  }
+  set layout [$bterm getNet]
+  set loads [$layout getITerms]
+  if {[llength $loads] == 1} {
+    set load [lindex $loads 0]
+    if {[regexp {__(buf|clkbuf)_} [[[$load getInst] getMaster] getName]]} {
+      foreach iterm [[$load getInst] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          return [$iterm getNet]
+        }
+      }
+    }
+  }
+  return $layout
+}
+
+set nets [dict create]
+foreach net $leaves {
+  dict set nets $net [layout_net $net]
+}
+
+# Record the places of the start and the pins of each net
+# A net is routed again when its pins differ from the start's at the end.
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus] [$inst isDoNotTouch]]
+}
+set start_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set start_pins [$net getName] [net_pins $net]
+  }
+}
+
+# Start incremental global routing before the netlist changes
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Copy the cone into the layout
+# New cells and nets take the prefix eco_ and a number.
+set added {}
+set number 0
+foreach name $cone {
+  set master [lindex [dict get $reference $name] 0]
+  set inst [odb::dbInst_create $block [$db findMaster $master] eco_cell_$number]
+  dict set copies $name $inst
+  lappend added $inst
+  incr number
+}
+set number 0
+foreach name $cone {
+  lassign [dict get $reference $name] master pins
+  set inst [dict get $copies $name]
+  dict for {pin net} $pins {
+    if {![dict exists $nets $net]} {
+      set layout [odb::dbNet_create $block eco_net_$number]
+      incr number
+      dict set nets $net $layout
+    }
+    [$inst findITerm $pin] connect [dict get $nets $net]
+  }
+}
+
+# Move each changed register to its new next-state net
+set old_nets {}
+foreach {cell net} $targets {
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL"} {
+    error "eco: the layout has no register $cell"
+  }
+  set iterm [$inst findITerm D]
+  lappend old_nets [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [dict get $nets $net]
+  puts "eco: $cell takes [[dict get $nets $net] getName]"
+}
+
+# Remove the cells that drive nothing now
+# Only combinational cells are removed, starting from the registers' old next-state nets.
+set removed {}
+set pending [lmap net $old_nets {$net getName}]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads 0
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    continue
+  }
+  if {$driver eq {} || [sequential [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if {$input ne "NULL" && [$input getSigType] ni {POWER GROUND} && ![$iterm isOutputSignal]} {
+      lappend pending [$input getName]
+    }
+  }
+  lappend removed [$driver getName]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+puts "eco: [llength $added] cells of the cone added, [llength $removed] removed"
+puts "eco: removed [lsort -dictionary $removed]"
+
+# Place each new cell at the mean of the cells that it joins
+# Cells that join only new cells take their places from the rounds before.
+set placed [dict create]
+for {set round 0} {$round < 8} {incr round} {
+  foreach inst $added {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || ($neighbour in $added && ![dict exists $placed [$neighbour getName]])} {
+          continue
+        }
+        lassign [$neighbour getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] > 0} {
+      set x [expr {round([::tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([::tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      dict set placed [$inst getName] 1
+    }
+  }
+}
+if {[dict size $placed] != [llength $added]} {
+  error "eco: [expr {[llength $added] - [dict size $placed]}] new cells have no placed neighbour"
+}
+
+# Legalize the new cells alone
+# Every cell of the start is locked, so that only the new cells move.
+proc legalize_new {} {
+  global block start_places
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  legalize
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_places $name]} {
+      continue
+    }
+    lassign [dict get $start_places $name] location status
+    $inst setPlacementStatus $status
+    if {$location ne [$inst getLocation]} {
+      incr moved
+      puts "eco: start cell $name moved"
+    }
+  }
+  if {$moved > 0} {
+    error "eco: legalization moved $moved cells of the start"
+  }
+}
+legalize_new
+
+# Repair slew, load and setup on the new logic alone
+# The cells of the start are held, so the repair can only size the new cells and buffer their
+# nets. The cone's cells come from synthesis at small sizes, and some of them drive wires across
+# the fabric logic.
+foreach inst [$block getInsts] {
+  if {[dict exists $start_places [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+foreach inst [$block getInsts] {
+  if {[dict exists $start_places [$inst getName]]} {
+    $inst setDoNotTouch [lindex [dict get $start_places [$inst getName]] 2]
+  }
+}
+legalize_new
+
+# Give every new cell the prefix eco_
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_places [$inst getName]]} {
+    if {![string match eco_* [$inst getName]]} {
+      $inst rename eco_[$inst getName]
+    }
+    lappend added [$inst getName]
+  }
+}
+puts "eco: [llength $added] cells added after repair"
+
+# Route the nets whose pins changed
+set rerouted {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} {
+    continue
+  }
+  lappend rerouted $name
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set rerouted [lsort -dictionary $rerouted]
+puts "eco: [llength $rerouted] nets to route: $rerouted"
+global_connect
+global_route -end_incremental
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set drc_report $results/route_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -droute_end_iter $route_iterations
+global_connect
+
+# Count the router's markers and the antenna violations left
+set markers 0
+if {[file exists $drc_report]} {
+  set source [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $source]]
+  close $source
+}
+puts "eco: $markers router markers"
+puts "eco: [check_antennas] antenna violations"
+
+# Time the result on extracted wires
+report_extracted eco
+foreach {cell net} $targets {
+  report_checks -through [[$block findInst $cell] findITerm D] -path_delay max -scenes func_slow -format end
+  report_checks -through [[$block findInst $cell] findITerm D] -path_delay min -scenes func_fast -format end
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Write the lists for the run record and the routed database
+set list [open $results/eco_changes.txt w]
+puts $list "added [lsort -dictionary $added]"
+puts $list "removed [lsort -dictionary $removed]"
+puts $list "rerouted $rerouted"
+close $list
+write_stage routed
