@@ -67,7 +67,7 @@
       "+test=ratio",
       "+test=turn",
       "+test=fraction",
-      "+test=regs",
+      "+test=regs +then=refuse",
       "+test=sample_reset",
       "+test=fabric_reset",
       "+test=resets",
