@@ -367,9 +367,12 @@ has.
 
 The refused write sees one wait state (``ahb_hreadyout`` 0 and ``ahb_hresp`` 0) and then the
 two-cycle ERROR (``ahb_hresp`` 1 with ``ahb_hreadyout`` 0, then both 1). While the sample domain
-still ends an earlier request, which takes up to 6 ``fabric_clk`` cycles after a transfer to a
-*sample* register and up to 2 after a fabric reset, the wait lasts until that request has ended,
-as for every transfer that needs the hand-over.
+still ends an earlier request, the wait lasts until that request has ended, as for every transfer
+that needs the hand-over. Right behind a transfer to a *sample* register this adds 2
+``fabric_clk`` cycles at 50 MHz (1 or 2 at a slower ``fabric_clk``), and one less for each idle
+cycle between the two transfers. After a fabric reset a refused start cannot come before the
+second cycle, because ``GRID_STEP`` resets to 0x004000 and must be written first, and it then
+sees the single wait state.
 
 In release 1.0 the start is taken, and the rules above still hold, so the block does not hang:
 the sweep gives point 0 with ``skip`` at its first sample, and after that a point with ``skip``
