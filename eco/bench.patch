@@ -128,7 +128,7 @@ diff -ruN a/tb/svc_tb.sv b/tb/svc_tb.sv
      if (x.ctrl_write) begin
        check_answer(x, error_allowed, okay_allowed);
        ctrl_answered(x, error_allowed);
-@@ -866,6 +883,39 @@
+@@ -866,6 +883,40 @@
        fail($sformatf("%s of %h got OKAY while the sample domain was in reset", x.write ? "write" : "read", x.address));
    endfunction
  
@@ -155,9 +155,10 @@ diff -ruN a/tb/svc_tb.sv b/tb/svc_tb.sv
 +    refusals++;
 +    refusal_extra = extra;
 +    refusal_extra_allowed = extra_allowed;
-+    if (!x.error || x.withdrawn) begin
-+      fail($sformatf("start at GRID_STEP 0 got %s after %0d wait states, expected ERROR", x.withdrawn ? "withdrawn" : "OKAY",
-+                     x.waits));
++    if (x.withdrawn) begin
++      fail("start at GRID_STEP 0 was withdrawn, expected ERROR");
++    end else if (!x.error) begin
++      fail($sformatf("start at GRID_STEP 0 got OKAY after %0d wait states, expected ERROR", x.waits));
 +    end else if (extra < 0 || extra > extra_allowed) begin
 +      fail($sformatf("start at GRID_STEP 0 took %0d wait states before its ERROR, expected 1 to %0d", x.waits - 1,
 +                     1 + extra_allowed));
@@ -168,7 +169,7 @@ diff -ruN a/tb/svc_tb.sv b/tb/svc_tb.sv
    function automatic void ctrl_answered(transfer_t x, bit near_reset);
      bit enable;
      enable = x.wdata[0];
-@@ -1178,6 +1228,19 @@
+@@ -1178,6 +1229,19 @@
      read_reg(ADDR_POINTS, value);
    endtask
  
@@ -188,7 +189,7 @@ diff -ruN a/tb/svc_tb.sv b/tb/svc_tb.sv
    task automatic bring_up();
      both_resets_at_start();
      reset_values("after both resets");
-@@ -1225,7 +1288,12 @@
+@@ -1225,7 +1289,12 @@
      started = 1;
      watchdog_ns = 2_000_000;
      note($sformatf("run %s, seed %0d, sample_clk %.3f ns", test_name, seed, sample_period));
