@@ -252,3 +252,46 @@ from the RTL, and the draws in which it was seen, which ``runs/mutants.rst`` rec
        the access ends, and after a fabric reset at least ten cycles after the withdrawal, while an
        access ends within seven.
      - seed 3
+   * - M7
+     - ``svc_sram_512x32``: the reset term of the delay macro's chip select stuck inactive
+     - Equivalent in operation. The macro stays selected through a sample reset. The write phase
+       clears at the reset's first edge, so the macro makes at most one write there, of the
+       sample that it would have written anyway, and reads after it that nothing takes. The
+       write address restarts at 0 after the reset, and points use only words written since the
+       next settings load, which a sample reset forces.
+     - seed 4 of the ECO bench
+   * - M8
+     - ``svc_merge``: the start delay loses its reset
+     - Equivalent. The delay only clears the turn correction, which the reset clears itself. The
+       start input is 0 while the sample domain is in reset, so the delay is empty before the
+       reset ends, and the corrector is stopped after a sample reset until a new sweep starts,
+       which clears the correction again.
+     - seed 4 of the ECO bench
+   * - M9
+     - ``svc_cdc``: the coefficient access's busy flag held for one cycle only
+     - Equivalent in operation, as M2. The sample side then starts the same access every second
+       cycle until one finishes in a cycle where the flag is set, so a word is written again with
+       the same data or read again, and the answer can come a cycle or two later. The number of
+       wait states of a coefficient access is not specified. A request that a fabric reset
+       withdraws has ended on the sample side before the next one can arrive, as in M6.
+     - seed 4 of the ECO bench
+   * - M10
+     - ``svc_merge``: residual bit 8 stuck at 1 in the lower bound of the quarter-turn test
+     - Equivalent. A residual below -16384 lies in 0x8000 to 0xBFFF, and setting its bit 8 keeps
+       it below 0xC000 (-16384). A residual at or above -16384 only grows. The test gives the
+       same answer for every residual.
+     - seed 5 of the ECO bench
+   * - M11
+     - ``svc_coef``: the coefficient stage's point valid loses its reset
+     - Equivalent. The bit then follows the stage before it, which does reset, so it clears one
+       edge later. The interpolator that takes it is held in reset at that edge, because a sample
+       reset lasts at least 4 cycles, so no point passes.
+     - seed 5 of the ECO bench
+   * - M12
+     - ``svc_ahb``: ``hresp`` loses its reset
+     - Only ``ahb_hresp`` while ``fabric_rst_n`` is low and in the first cycle after it changes,
+       where no data phase is open. The interface gives only ``ahb_hreadyout`` during the reset,
+       and an AHB-Lite master reads HRESP only in a data phase. The reset simulation
+       (``reset-sim``) checks the reset value and fails on this mutant (``ahb_hresp is unknown
+       during fabric_rst_n``).
+     - seed 5 of the ECO bench
