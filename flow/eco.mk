@@ -42,12 +42,17 @@ ECO_REGISTERS = u_cdc.req u_ahb.hreadyout u_ahb.hresp
 
 # ECO stage and the stages after it, for one revision: its folder and the folder of its start
 define eco_revision
-$(1)/routed.odb: $(ECO_SYNTH) $(2)/routed.odb flow/eco.tcl flow/eco.mk $$(LAYOUT_TIMING)
+$(1)/routed.odb: $(ECO_SYNTH) $(2)/routed.odb flow/eco.tcl flow/eco_route.tcl flow/eco_finish.tcl flow/eco_timing.tcl \
+    flow/eco.mk $$(LAYOUT_TIMING)
 	mkdir -p $(1)
 	cp -f $(2)/scan_chains.txt $(2)/power_sources.toml $(1)/
 	$$(LAYOUT_ENV) RESULTS=$(1) START_DB=$(2)/routed.odb ECO_NETLIST=$(ECO_SYNTH) ECO_REGISTERS="$(ECO_REGISTERS)" \
 	    RC_RULES_SLOW=$$(call VIEW_RC_RULES,ss_100C_1v60) RC_RULES_FAST=$$(call VIEW_RC_RULES,ff_n40C_1v95) \
 	    $$(PNR_RUN) -log $(1)/eco.log flow/eco.tcl
+	$$(LAYOUT_ENV) RESULTS=$(1) $$(PNR_RUN) -log $(1)/eco_route.log flow/eco_route.tcl
+	$$(LAYOUT_ENV) RESULTS=$(1) ECO_REGISTERS="$(ECO_REGISTERS)" \
+	    RC_RULES_SLOW=$$(call VIEW_RC_RULES,ss_100C_1v60) RC_RULES_FAST=$$(call VIEW_RC_RULES,ff_n40C_1v95) \
+	    $$(PNR_RUN) -log $(1)/eco_finish.log flow/eco_finish.tcl
 
 $(1)/final.odb $(1)/final.def $(1)/final.v $(1)/views/$(TOP).lef &: $(1)/routed.odb flow/final.tcl $$(LAYOUT_COMMON)
 	$$(LAYOUT_ENV) RESULTS=$(1) $$(PNR_RUN) -log $(1)/final.log flow/final.tcl

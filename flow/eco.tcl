@@ -8,21 +8,7 @@ set db [ord::get_db]
 set ::clock_tree_built 1
 read_timing
 
-# Time the routed design on extracted wires, the slow scenes with the slow corner's rules and the
-# fast scenes with the fast corner's
-proc report_extracted {stage} {
-  global results
-  foreach {rules scenes} [list $::env(RC_RULES_SLOW) {func_slow shift_slow} $::env(RC_RULES_FAST) {func_fast shift_fast}] {
-    extract_parasitics -ext_model_file $rules
-    write_spef $results/$stage.spef
-    read_spef $results/$stage.spef
-    foreach scene $scenes {
-      puts [format "%s: %-10s setup %7.3f ns, tns %9.3f ns, hold %7.3f ns" $stage $scene \
-        [worst_slack -scene $scene -max] [total_negative_slack -scene $scene -max] [worst_slack -scene $scene -min]]
-    }
-  }
-  file delete $results/$stage.spef
-}
+source [file join [file dirname [info script]] eco_timing.tcl]
 report_extracted start
 set registers $::env(ECO_REGISTERS)
 puts "eco: start $::env(START_DB), reference $::env(ECO_NETLIST)"
@@ -128,7 +114,7 @@ puts "eco: cone of [llength $cone] cells and [llength $leaves] inputs"
 
 # Find the layout's net for each input of the cone
 # A register's output is taken at the register. An input port is taken behind its port buffer,
-# since every input port of the layout drives exactly one buffer.
+# since every input port of the layout drives exactly one buffer beside its antenna diodes.
 proc layout_net {net} {
   global drivers reference block
   if {[dict exists $drivers $net]} {
@@ -148,7 +134,10 @@ proc layout_net {net} {
     error "eco: $net is neither driven in the patched netlist nor a port of the layout"
   }
   set layout [$bterm getNet]
-  set loads [$layout getITerms]
+  set loads [lmap iterm [$layout getITerms] {
+    if {[string match *__diode* [[[$iterm getInst] getMaster] getName]]} continue
+    set iterm
+  }]
   if {[llength $loads] == 1} {
     set load [lindex $loads 0]
     if {[regexp {__(buf|clkbuf)_} [[[$load getInst] getMaster] getName]]} {
@@ -363,7 +352,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $added] cells added after repair"
 
-# Route the nets whose pins changed
+# Take the wires off the nets whose pins changed
+# flow/eco_route.tcl routes them with every other wire held in place.
 set rerouted {}
 foreach net [$block getNets] {
   set name [$net getName]
@@ -382,34 +372,12 @@ set rerouted [lsort -dictionary $rerouted]
 puts "eco: [llength $rerouted] nets to route: $rerouted"
 global_connect
 global_route -end_incremental
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set drc_report $results/route_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -droute_end_iter $route_iterations
-global_connect
 
-# Count the router's markers and the antenna violations left
-set markers 0
-if {[file exists $drc_report]} {
-  set source [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $source]]
-  close $source
-}
-puts "eco: $markers router markers"
-puts "eco: [check_antennas] antenna violations"
-
-# Time the result on extracted wires
-report_extracted eco
-foreach {cell net} $targets {
-  report_checks -through [[$block findInst $cell] findITerm D] -path_delay max -scenes func_slow -format end
-  report_checks -through [[$block findInst $cell] findITerm D] -path_delay min -scenes func_fast -format end
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# Write the lists for the run record and the routed database
+# Write the lists for the run record and the edited design
 set list [open $results/eco_changes.txt w]
 puts $list "added [lsort -dictionary $added]"
 puts $list "removed [lsort -dictionary $removed]"
 puts $list "rerouted $rerouted"
 close $list
-write_stage routed
+write_db $results/eco_edit.odb
+write_def $results/eco_edit.def

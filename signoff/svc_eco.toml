@@ -13,8 +13,8 @@ gds = "build/svc_eco/final.gds"
 [frozen]
 start = "build/svc/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["eco_*"]
-reason = "the cells of the changed logic are added by the ECO stage under the prefix eco_, and the cells that it leaves without a load are removed"
+except = ["_32769_", "_43360_", "_43397_", "_60344_", "_60348_", "_60349_", "_60350_", "_60351_", "_60352_", "_60353_", "_60354_", "rebuffer3317"]
+reason = "the ECO stage removes these cells of the old next-state logic of u_cdc.req, u_ahb.hreadyout and u_ahb.hresp, which drive nothing once the patched logic (new cells named eco_*) takes over; the list is written by the stage to eco_changes.txt"
 
 # modes
 [[mode]]
