@@ -122,6 +122,7 @@ $(SYNTH_NETLIST): $(STAMPS)/lint.ok $(STAMPS)/sdc.sha256 $(STAMPS)/tools.sha256 
 LAYOUT_SDC = $(SDC_FUNC)
 -include flow/layout.mk
 include scripts/checks.mk
+include scripts/eco_checks.mk
 include flow/reduced.mk
 PLACED_DEF ?= $(BUILD)/placed.def
 PLACED_NETLIST ?= $(BUILD)/placed.v

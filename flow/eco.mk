@@ -115,6 +115,7 @@ eco-signoff: eco
 	signoff run $(ECO_CONFIG) --out build/signoff/$(ECO) || status=$$?; \
 	signoff run $(ECO_REDUCED_CONFIG) --out build/signoff/$(REDUCED_ECO) || status=$$?; \
 	$(MAKE) eco-check || status=1; \
+	$(MAKE) points-wrap points-wrap-bad-input RTL="$(ECO_RTL)" POINTS_WRAP_DIR=$(ECO_DIR)/checks/points_wrap || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) $(ECO_CHECKS_BASE) || status=1;) \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) $(ECO_CHECKS_REDUCED) || status=1;) \
 	exit $$status

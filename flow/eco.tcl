@@ -322,21 +322,36 @@ proc legalize_new {} {
 legalize_new
 
 # Repair slew, load and setup on the new logic alone
-# The cells of the start are held, so the repair can only size the new cells and buffer their
-# nets. The cone's cells come from synthesis at small sizes, and some of them drive wires across
-# the fabric logic.
+# The cells of the start and every net whose pins did not change are held, so the repair can only
+# size the new cells and buffer the nets that the edit touched. The cone's cells come from
+# synthesis at small sizes, and some of them drive wires across the fabric logic.
 foreach inst [$block getInsts] {
   if {[dict exists $start_places [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
+set held_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+# The new nets route around the start's held wiring, so their wires come out longer than the
+# placement estimate. At the flow's margin of 20% they reached 0.98 ns of slew against 0.75 ns, so
+# the new logic keeps half of each limit in hand.
+set eco_margin 50
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $eco_margin -cap_margin $eco_margin
 repair_timing -setup -setup_margin $setup_margin
 foreach inst [$block getInsts] {
   if {[dict exists $start_places [$inst getName]]} {
     $inst setDoNotTouch [lindex [dict get $start_places [$inst getName]] 2]
   }
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 legalize_new
 

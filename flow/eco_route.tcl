@@ -48,7 +48,9 @@ proc overlaps {x0 y0 x1 y1} {
 # Hold every other wire as special wiring
 # The detailed router moves wires of other nets to make way, even fixed ones, and in the reduced
 # revision that took a net of the start over the slew limit. It leaves special wiring alone. Only
-# the nets with wire over the new cells stay free, since those wires can shut in the new pins.
+# the nets with wire or vias on the pin access layers over the new cells stay free, since those
+# can shut in the new pins. Wire on met3 and met4 over a cell leaves its pins reachable.
+set access_layers {li1 met1 met2}
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 set held 0
@@ -67,7 +69,12 @@ foreach net [$block getNets] {
     set free 0
     $shapes begin $wire
     while {[$shapes next $shape]} {
-      if {[overlaps [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+      if {[$shape isVia]} {
+        set layer [[[$shape getTechVia] getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer in $access_layers && [overlaps [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
         set free 1
         break
       }

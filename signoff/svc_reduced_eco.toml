@@ -31,6 +31,28 @@ value = "100 * cell_area_um2 / (core_area_um2 - macro_area_um2 - 981040.9)"
 min = 46.3
 max = 48.3
 
+# targets of the ECO on the frozen check's figures. The patch's cone in the resynthesized netlist
+# is 47 cells with 104 nets (47 outputs and 57 inputs), as the ECO stage reports it. Cells: the
+# cone and at most one repair buffer or sizing for each of its cells, 2 x 47. Nets: the cone's
+# 104, one more for each buffer (47), and as many again for wires of other nets over the new
+# cells that the router may move to reach their pins, 2 x (104 + 47). No cell of the start moves
+# or changes size.
+[[goal]]
+figure = "cells_added"
+max = 94
+
+[[goal]]
+figure = "nets_rerouted"
+max = 302
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 # modes
 [[mode]]
 name = "func"
