@@ -11,7 +11,9 @@ Deliverables
 ------------
 
 ``make handoff`` writes each revision into a folder of its own, ``build/handoff/svc/`` and
-``build/handoff/svc_reduced/``. The file names are the same in both.
+``build/handoff/svc_reduced/`` for release 1.0, and ``build/handoff/svc_eco/`` and
+``build/handoff/svc_reduced_eco/`` for their ECO revisions of release 1.1 (see
+`ECO revisions`_). The file names are the same in all four.
 
 .. list-table::
    :header-rows: 1
@@ -539,3 +541,20 @@ What you must take from the reduced revision's own folder: its LEF and GDS, its 
 arcs and clock insertion delay differ from the base's (see `Clock insertion delay`_), its SPEF,
 and its SDCs, whose reference arrivals are its own. The east feed points move with the east edge
 to x = 1,835.74 um.
+
+ECO revisions
+-------------
+
+Release 1.1 adds one functional change to both outlines: a write of ``CTRL`` with ``ENABLE`` = 1
+while ``GRID_STEP`` holds 0 is answered with ERROR and changes nothing (:doc:`interface`, section
+Zero grid pitch). Every other answer, every port, pin, outline, clock tree and feed point is that
+of release 1.0, so a chip that integrates release 1.0 takes the ECO revision in its place without
+any other change. The change lies in the fabric domain's control logic and its AHB responses.
+
+The ECO revisions are made from the routed databases of release 1.0. Only the cells of the changed
+logic are added, sized or removed, and no cell of release 1.0 moves. The numbers, the slack before
+and after, and the sign-off results are in the run record ``runs/eco.rst``. Take the views,
+SPEF and SDCs of the ECO revision from its own folder, since the new cells and their wires sit on
+the AHB paths and on nets next to the clock trees. Port budgets and clock insertion delays of the
+release 1.0 tables above still hold within the sign-off's 2% record tolerance.
+

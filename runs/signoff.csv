@@ -13,6 +13,20 @@ svc,setup_slack_ns,0.931889
 svc,synth_cells,35399
 svc,timed_endpoints,27301
 svc,wire_length_um,1.80771e+06
+svc_eco,bench_points_per_kcycle,1000
+svc_eco,cell_area_um2,440369
+svc_eco,core_area_um2,3.48393e+06
+svc_eco,die_area_um2,3.50813e+06
+svc_eco,excepted_endpoints,496
+svc_eco,exceptions,10
+svc_eco,hold_slack_ns,0.102734
+svc_eco,max_delays_ns,11.111
+svc_eco,period_ns,11.111
+svc_eco,power_mw,110.469
+svc_eco,setup_slack_ns,0.930339
+svc_eco,synth_cells,36273
+svc_eco,timed_endpoints,27301
+svc_eco,wire_length_um,1.81702e+06
 svc_reduced,bench_points_per_kcycle,1000
 svc_reduced,cell_area_um2,435983
 svc_reduced,core_area_um2,3.41441e+06
@@ -28,3 +42,18 @@ svc_reduced,setup_slack_ns,0.163738
 svc_reduced,synth_cells,35399
 svc_reduced,timed_endpoints,27301
 svc_reduced,wire_length_um,1.90104e+06
+svc_reduced_eco,bench_points_per_kcycle,1000
+svc_reduced_eco,cell_area_um2,436447
+svc_reduced_eco,core_area_um2,3.41441e+06
+svc_reduced_eco,die_area_um2,3.43834e+06
+svc_reduced_eco,excepted_endpoints,496
+svc_reduced_eco,exceptions,10
+svc_reduced_eco,free_utilisation_pct,47.7623
+svc_reduced_eco,hold_slack_ns,0.085195
+svc_reduced_eco,max_delays_ns,11.111
+svc_reduced_eco,period_ns,11.111
+svc_reduced_eco,power_mw,110.269
+svc_reduced_eco,setup_slack_ns,0.08398
+svc_reduced_eco,synth_cells,36273
+svc_reduced_eco,timed_endpoints,27301
+svc_reduced_eco,wire_length_um,1.91282e+06
