@@ -118,6 +118,24 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - 553 base, 773 reduced
      - 0 sign-off (2 router markers on the notch pins in each)
      - 439,981 base, 435,983 reduced
+   * - :doc:`eco_bench`
+     - b3afaab
+     - bench only: the refusal test on the patched RTL (pass) and on release 1.0's RTL and netlists (fail)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
+   * - :doc:`eco`
+     - 2876516
+     - ECO of both revisions, whole sign-off of each
+     - +0.930 base, +0.084 reduced
+     - 0
+     - +0.103 base, +0.085 reduced
+     - not run (incremental routes of the changed nets)
+     - 0 sign-off (2 router markers on the notch pins in each)
+     - 440,369 base, 436,447 reduced
 
 Sign-off's main figures of the last whole run are kept in ``signoff.csv``, which
 ``signoff run --record`` writes.

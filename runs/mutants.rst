@@ -110,7 +110,9 @@ Percent caught over all modules / in control logic, from ``report.json`` of each
 Not done
 --------
 
-Seeds 4 and 5 were not run again on the new bench, for want of time. Their survivors other than
+Seeds 4 and 5 were not run again on this bench, for want of time. They were run later on the
+bench of the ECO revisions, where each survivor has a test or an entry in
+``doc/design_review.rst`` (``runs/eco_bench.rst``). Their survivors other than
 ``POINTS`` (busy held for one cycle only, the grid loop's double step behind several candidates,
 the delay macro's select in reset, the merge's start delay and the coefficient valid bit losing
 their resets, the merge residual's bit 8) are not analysed yet. A fabric reset inside an ERROR
