@@ -194,6 +194,55 @@ Worked through in the same way, these were found sound: the latency within the 5
 counts on every edge, the scan chain length, the scan-enable path through the clock gates, and
 the ERROR rules outside the cases above.
 
+Review of the release 1.1 ECO
+-----------------------------
+
+The refusal of a start at a zero grid pitch was worked through in the same way before release,
+against the interface and the patched RTL, with a directed testbench that ran release 1.0 and the
+ECO side by side. No case failed on the design. Three faults of wording were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A ``STATUS`` read is served, then a ``CTRL`` write with ``ENABLE`` = 1 at pitch 0 follows.
+       The held registers load ``CTRL``, the data and the zero pitch, though no request is raised,
+       while :doc:`specification` said that they change only when a new request starts. The
+       sample side is idle then and never reads them.
+     - minor
+     - :doc:`specification` now says that a refused start loads them too.
+     - none needed
+   * - E2
+     - The hand-over table was introduced as the sample domain's answers, but the refusal is
+       answered by the fabric side without a request.
+     - minor
+     - :doc:`interface` now introduces the table as the answers to every transfer that needs the
+       hand-over.
+     - none needed
+   * - E3
+     - The ECO's run record said that three registers change their next state. In the refusal
+       cycle ``u_ahb.hreadyout`` takes 0 in both releases, so only ``u_cdc.req`` and
+       ``u_ahb.hresp`` change in value.
+     - minor
+     - ``runs/eco.rst`` says that three cones are copied and two registers change in function.
+     - the equivalence run in ``runs/eco.rst``
+
+Found sound: the response (one wait state, then the two-cycle ERROR) while stopped and running;
+a zero pitch written by the transfer just before; unchanged running state, shadow settings,
+``STATUS``, ``POINTS``, ``COEF_ADDR`` and ``CTRL`` read-back; refused starts followed at once by
+other transfers; another slave holding ``hready`` low around the write; a fabric reset in each
+cycle of the refused write; a sample reset and both resets during it; the wait states after a
+transfer to a *sample* register at fabric clocks of 10 to 50 MHz; and release 1.0's behaviour on
+eight random runs of about 750 transfers without a zero pitch, which matched the ECO in every
+response and every sample cycle of ``trace_``. Not worked: gate netlists, timing, scan and test
+mode.
+
 Mutants that no test catches
 ----------------------------
 

@@ -201,7 +201,7 @@ The settings hand-over
 A transfer to a *sample* register becomes one request to the sample domain. The fabric side holds
 the transfer's command, address and data in registers that stay unchanged until the sample domain
 has answered. Requests are served one at a time in bus order, because the AHB transfer waits for
-its answer. The sample domain answers a request as follows.
+its answer. Each transfer that needs the hand-over is answered as follows.
 
 .. list-table::
    :header-rows: 1

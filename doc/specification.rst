@@ -245,8 +245,9 @@ and any read data in registers of its own, and raises the acknowledge. The fabri
 acknowledge through a synchroniser, ends the AHB transfer with that answer, and drops the
 request. A new request starts only once the fabric side sees the acknowledge low again.
 
-The held command, address and data have no reset and change only when a new request starts, so
-they stay unchanged for as long as the sample side may take them. A fabric reset withdraws
+The held command, address and data have no reset and change only when a request starts, or, in
+the ECO revisions, when a start at a zero grid pitch is refused, so they stay unchanged for as
+long as the sample side may take them. A fabric reset withdraws
 only the request, and the fabric-side acknowledge synchroniser resets to busy. The first request
 after a fabric reset therefore waits until the sample side has ended the withdrawn one.
 

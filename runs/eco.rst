@@ -14,8 +14,10 @@ The change
 
 The refusal is one term in the fabric side of the settings hand-over (``rtl/svc_cdc.sv``). It
 takes the write's data in the cycle that would raise the request, withholds the request, and
-answers ``done`` with ``error``. Three registers change their next state: the request
-``u_cdc.req`` and the AHB slave's ``u_ahb.hreadyout`` and ``u_ahb.hresp``. The coefficient
+answers ``done`` with ``error``. The cones of three registers change: the request
+``u_cdc.req`` and the AHB slave's ``u_ahb.hreadyout`` and ``u_ahb.hresp``. Only ``u_cdc.req`` and
+``u_ahb.hresp`` change in function, since ``u_ahb.hreadyout`` takes 0 in the refusal cycle in both
+releases. The coefficient
 address step and the answer capture keep their functions, since the refused write is a ``CTRL``
 write and the capture now takes the hand-over's own answer. Equivalence of release 1.0's
 synthesized netlist with the patched RTL (the equivalence checker, run by hand) ends
