@@ -136,6 +136,15 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - not run (incremental routes of the changed nets)
      - 0 sign-off (2 router markers on the notch pins in each)
      - 440,369 base, 436,447 reduced
+   * - :doc:`release_1_1`
+     - 0d1282f
+     - release 1.1: make signoff from a clean checkout, all four revisions pass, then both ECO --release runs pass
+     - +0.932 / +0.164 / +0.930 / +0.084 (base, reduced, base ECO, reduced ECO)
+     - 0
+     - +0.101 / +0.082 / +0.103 / +0.085
+     - 553 base, 773 reduced
+     - 0 sign-off (2 router markers on the notch pins in each)
+     - 439,981 / 435,983 / 440,369 / 436,447
 
 Sign-off's main figures of the last whole run are kept in ``signoff.csv``, which
 ``signoff run --record`` writes.

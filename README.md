@@ -9,11 +9,14 @@ block at 90 MHz with six SRAM macros in an L-shaped outline, programmed over AHB
 
 ![routed layout of the base revision](runs/final.png)
 
-This is release 1.0 of the block. Both revisions, the base and the reduced revision with the
-trace averager's east strip, are signed off: a `make signoff` from a clean checkout of commit
-4ec321c, the release commit, rebuilt both from the RTL to GDS and ended with SIGNOFF PASS for
-each, with every project check passing, and the `--release` run of each passed too
-(`runs/release.rst`). The commit after it adds the release record and names the commit here.
+This is release 1.1 of the block. It holds four signed-off layouts: release 1.0's base and
+reduced revisions, the latter with the trace averager's east strip, and the ECO revision of each,
+which refuses a start at a zero grid pitch (`runs/eco.rst`). A `make signoff` from a clean
+checkout of commit 0d1282f, the release commit, rebuilt all four from the RTL to GDS, gave SIGNOFF
+PASS for each with every project check passing, and the `--release` run of each ECO revision
+passed (`runs/release_1_1.rst`). The commits after it add records and documents only. Release 1.0 stays as it was declared on commit 4ec321c, and
+`make` still rebuilds it unchanged, since the ECO leaves `rtl/`, `tb/`, `constraints/` and the
+release 1.0 flow scripts as they are.
 
 ## Targets and results
 
@@ -39,33 +42,48 @@ rest on the SRAMs' typical-only views and are estimates.
 | DRC, LVS, antennas | clean | clean (the router reports two markers where the notch pins touch the outline, see `runs/l_outline.rst`) | clean, the same two router markers |
 | coverage and mutants | 90% of lines and branches; 85% and 70% of mutants caught | 99.5% lines, 98.5% branches; 100% and 95% of mutants | the same bench |
 
+The ECO revisions, from the same clean run. Every row not given here is as in release 1.0.
+
+| target | specification | base ECO | reduced ECO |
+| --- | --- | --- | --- |
+| function | a start with `GRID_STEP` = 0 gets ERROR and changes nothing | the patched bench passes on the RTL and both netlists; release 1.0 fails its new test (`runs/eco_bench.rst`) | the same |
+| sample clock | as above | setup slack +0.930 ns at ss | +0.084 ns |
+| hold | as above | +0.103 ns | +0.085 ns |
+| clock skew | no target of its own | 0.154 ns | 0.174 ns |
+| ECO size | ceilings from the patch's cone of 47 cells: 94 cells added, 302 nets rerouted, no start cell moved or resized | 74 added, 12 removed, 178 nets rerouted, 0 moved, 0 resized | 82 added, 11 removed, 208 rerouted, 0, 0 |
+| utilization | 44% and 47% | 440,369 um2 of cells | 47.8% of the free area (436,447 um2) |
+| static IR drop | 3% a rail | 0.58% | 0.56% |
+| coverage and mutants | as above | 99.5% lines, 98.5% branches; 100% and 95% of mutants | the same bench |
+
 The RTL is frozen at commit b9157ad. In the reduced revision the netlist is the frozen one, every
 pin but the east ones stays in place, and the east pins keep their order, as sign-off's frozen
 check and the floorplan check hold.
 
 ## Status
 
-Closed:
+Closed in release 1.1:
 
-- The L is the block's outline in the DEF, the GDS boundary and the abstract, with nothing of the
-  block in the notch (`runs/l_outline.rst`). `make notch-check` holds this on both revisions and
-  was seen to fail on the router's square abstract and on a macro moved into the notch.
-- Both revisions meet every target, including the die-area goal and the reduced revision's own
-  goals (its die area and 47% of the free area).
-- Hand-off of both revisions (`make handoff`): Liberty views with their own corner's operating
-  conditions, checked against the routed block; standalone SDC for each mode and corner, read by
-  the timer without any helper file; GDS, LEF, netlist, SPEF and feed points
-  (`doc/integration.rst`).
-- The mutants that survived earlier draws are caught by new tests or explained in
-  `doc/design_review.rst`. `GRID_STEP` = 0, a `RATIO` outside 16 to 64, writes to `POINTS` and a
-  `sweep_start` inside a `CTRL` write are specified and tested (`runs/mutants.rst`).
-- The scan_en report of `flow/repair.tcl` finds buffers and inverters by their function
-  (`runs/clock_skew.rst`).
+- The ECO revisions of both outlines refuse a start at a zero grid pitch with ERROR and change
+  nothing else. The RTL and bench changes are patches in `eco/`, applied by `make eco-sources` to
+  a copy under `build/eco/src/`. The ECO stage copies the changed registers' cones from the
+  patched netlist into each routed database of release 1.0, repairs only the new logic and routes
+  only the changed nets and those over the new cells, with every other wire held (`runs/eco.rst`).
+  The decision to refuse on the fabric side, and its reason, are in `doc/interface.rst`.
+- Release 1.0's RTL and both its netlists fail the new test; the patched RTL and both ECO netlists
+  pass the whole patched bench (`runs/eco_bench.rst`).
+- The survivors of the mutant draws of seeds 4 and 5 have a test or a reason in
+  `doc/design_review.rst` (M7 to M12). The wrap of `POINTS` from 0xFFFFFFFF to 0 is tested by
+  `make points-wrap`, with the counter preset in simulation, and fails on a saturating copy.
+- `make handoff` delivers both ECO revisions beside those of release 1.0.
+
+Closed in release 1.0: the L outline in every view (`runs/l_outline.rst`), both revisions at
+every target, the hand-off with checked views and standalone SDC, and the earlier mutant
+survivors (`runs/mutants.rst`).
 
 Open, each with its reason in the known limits below: the clock skew stays above the tree
-builder's 0.10 ns setting, the reduced revision keeps more global-route overflow than the base
-and a thinner setup margin, two mutant draws have survivors not yet analysed, and the router
-reports two markers on the notch pins that sign-off does not.
+builder's 0.10 ns setting and rose by about 17 ps in the ECO revisions, the reduced revision keeps
+more global-route overflow than the base and a thinner setup margin, which its ECO made thinner,
+and the router reports two markers on the notch pins that sign-off does not.
 
 ## Building
 
@@ -81,7 +99,9 @@ sign-off.
 | `make check-bad-inputs`, `make handoff-bad-inputs` | each of the project's own checks run on a bad input, where it must fail |
 | `make synth`, `make place`, `make final`, `make gds` | the flow up to each stage, each saving its database under `build/svc/` |
 | `make signoff` | every stage to GDS, then `signoff run signoff/svc.toml` and the project's own checks (the floorplan check on the final DEF, `scan-sim`, `reset-sim`, `clock-report`, `notch-check` on the final DEF and the abstract); then the reduced revision, its sign-off, the floorplan check on its placed and final DEF and the same checks |
-| `make handoff` | the hand-off of both revisions into `build/handoff/svc/` and `build/handoff/svc_reduced/`: GDS, LEF, Liberty and SPEF for each corner, netlist, standalone SDC for each mode and corner, feed points; it first checks each view against the routed block and each SDC in a bare timer session (`doc/integration.rst`) |
+| `make eco` | the patched sources, their synthesis into `build/svc_eco/`, and the ECO stage on both revisions' routed databases, with fill, views and GDS, into `build/svc_eco/` and `build/svc_reduced_eco/` |
+| `make eco-signoff`, `make eco-release` | sign-off of both ECO revisions with the project's own checks and `make points-wrap`, and their `--release` runs; `make signoff` runs both after the reduced revision |
+| `make handoff` | the hand-off of all four revisions into `build/handoff/svc/`, `build/handoff/svc_reduced/`, `build/handoff/svc_eco/` and `build/handoff/svc_reduced_eco/`: GDS, LEF, Liberty and SPEF for each corner, netlist, standalone SDC for each mode and corner, feed points; it first checks each view against the routed block and each SDC in a bare timer session (`doc/integration.rst`) |
 
 `build/` is a scratch folder. Link it to a large disk if you like; everything in it is rebuilt
 from the committed files.
@@ -108,13 +128,13 @@ Flat timing across a hierarchy does not apply: the block is flat, and sign-off t
   views and are estimates.
 - The testbench compares only the index and flags of points still in flight at a settings load,
   whose values the specification leaves open. `MERGE_HOLD` is checked exactly only after a
-  `STATUS` clear inside a sweep. The wrap of `POINTS` is not reached, since it takes 2^32 points
-  (48 s of sample time). `GRID_STEP` = 0 is not allowed, because the frozen RTL then lets points
-  leave as valid with grid numbers that do not number the grid; no register guards the value,
-  and the bench checks only that the block follows its grid rules there and does not hang.
+  `STATUS` clear inside a sweep. The bench cannot reach the wrap of `POINTS` (2^32 points), so
+  `make points-wrap` tests it with the counter preset inside the design. In release 1.0,
+  `GRID_STEP` = 0 lets points leave as valid with grid numbers that do not number the grid; the
+  ECO revisions refuse that start.
 - Mutant draws can still leave survivors. Those that no test of the specified behaviour can
-  catch are explained in `doc/design_review.rst`, and the draws, with the survivors of seeds 4
-  and 5 not yet analysed, are in `runs/mutants.rst`. Every draw tried passed the bars.
+  catch are explained in `doc/design_review.rst`, and the draws are in `runs/mutants.rst` and
+  `runs/eco_bench.rst`. Every draw tried passed the bars.
 - The scan shift simulation checks shift connectivity only; no capture patterns were run.
 - The block's Liberty views carry no path exceptions and no shift-mode arcs; the integration
   notes say what the chip must add at the boundary.
@@ -127,7 +147,11 @@ Flat timing across a hierarchy does not apply: the block is flat, and sign-off t
 - The kit's technology LEF has no `OVERLAP` layer, so a reader of the abstract that takes that
   LEF alone skips the footprint rectangles and keeps the L from the obstructions.
 - The clock tree builder is set to 0.10 ns of skew; sign-off reads 0.137 ns (base) and 0.158 ns
-  (reduced). The rest comes from the crowded east half of the core (`runs/clock_skew.rst`).
+  (reduced). The rest comes from the crowded east half of the core (`runs/clock_skew.rst`). In the
+  ECO revisions it reads 0.154 ns and 0.174 ns, since clock leaf nets with vias over the new cells
+  were routed again (`runs/eco.rst`).
+- The reduced ECO revision's setup margin is +0.084 ns at ss, 80 ps less than release 1.0's, on
+  a path that has no new cell, from coupling to the new wires (`runs/eco.rst`).
 - The reduced revision still ends global routing with more overflow than the base (773 against
   553 gcells over the adjusted capacity, none short of tracks), most in the passage above
   `u_delay3`, whose height the macros fix. Its routed stage gives setup slack back for area to
