@@ -154,15 +154,16 @@ the sample domain answers, typically 6 to 9 ``fabric_clk`` cycles.
      - fabric
      - 0x2000
      - bits 15:0, delay ratio of the long to the short interferometer, unsigned with 8 fraction
-       bits, 16.0 (0x1000) to 64.0 (0x4000) for the interferometers of the analyzer. Any other
-       value is used as written, by the arithmetic of `Axis merge`_.
+       bits, 16.0 (0x1000) to 64.0 (0x4000) for the interferometers of the analyzer. Release 1.2
+       refuses a start with any other value. Releases 1.0 and 1.1 use it as written, by the
+       arithmetic of `Axis merge`_ (see `Refused starts`_).
    * - 0x010
      - ``GRID_STEP``
      - fabric
      - 0x004000
      - bits 23:0, grid pitch S in fine turns, unsigned with 16 fraction bits. 0 is not allowed:
-       the ECO revisions refuse a start with it, and release 1.0 starts all the same (see
-       `Zero grid pitch`_).
+       releases 1.1 and 1.2 refuse a start with it, and release 1.0 starts all the same (see
+       `Refused starts`_).
    * - 0x014
      - ``LEAD``
      - fabric
@@ -212,10 +213,13 @@ its answer. Each transfer that needs the hand-over is answered as follows.
    * - write ``CTRL`` with ``ENABLE`` = 1
      - OKAY. Loads every setting, clears ``STATUS`` bits 1:0 and ``POINTS``, ends any sweep and
        starts the corrector. Points follow the next ``sweep_start``.
-   * - write ``CTRL`` with ``ENABLE`` = 1 while ``GRID_STEP`` is 0 (ECO revisions)
-     - ERROR, without a request. Nothing changes (see `Zero grid pitch`_).
+   * - write ``CTRL`` with ``ENABLE`` = 1 while ``GRID_STEP`` is 0 (releases 1.1 and 1.2)
+     - ERROR, without a request. Nothing changes (see `Refused starts`_).
+   * - write ``CTRL`` with ``ENABLE`` = 1 while ``RATIO`` is below 0x1000 or above 0x4000
+       (release 1.2)
+     - ERROR, without a request. Nothing changes (see `Refused starts`_).
    * - write ``CTRL`` with ``ENABLE`` = 0
-     - OKAY. Stops the corrector and ends any sweep, whatever ``GRID_STEP`` holds.
+     - OKAY. Stops the corrector and ends any sweep, whatever ``GRID_STEP`` and ``RATIO`` hold.
    * - read ``STATUS``, ``POINTS``
      - OKAY with the value at the moment of the request
    * - write ``STATUS``
@@ -341,19 +345,39 @@ smoothly.
 
 ``GRID_STEP`` = 0 is not allowed, because it places every grid point at the start phase.
 
-Zero grid pitch
-^^^^^^^^^^^^^^^
+Refused starts
+^^^^^^^^^^^^^^
 
-The block comes in two releases with the same ports, registers and outlines. Release 1.0 (the
-base and reduced revisions) and release 1.1 (their ECO revisions) differ only in a start with
-``GRID_STEP`` = 0.
+The block comes in three releases with the same ports, registers and outlines. They differ only
+in which starts they refuse.
 
-In the ECO revisions a write of ``CTRL`` with ``ENABLE`` = 1 gets an ERROR response when the
-``GRID_STEP`` value that it carries is 0, and changes nothing. The value carried is the one that
-the register holds at the write's data phase, so a zero written by the transfer just before
-counts. The running state, the shadow settings, the sweep, ``STATUS``, ``POINTS`` and the ``CTRL``
-read-back stay as they were, whether the corrector was stopped or running. A write of ``CTRL`` with
-``ENABLE`` = 0 is served as usual, and so is a later start with a pitch that is not 0.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - write of ``CTRL`` with ``ENABLE`` = 1
+     - release 1.0 (base and reduced revisions)
+     - release 1.1 (ECO and spare-cell revisions)
+     - release 1.2 (metal-only ECO revisions)
+   * - ``GRID_STEP`` = 0
+     - taken
+     - refused
+     - refused
+   * - ``RATIO`` below 0x1000 or above 0x4000
+     - taken
+     - taken
+     - refused
+
+A refused write gets an ERROR response and changes nothing. The values that decide are the ones
+that ``GRID_STEP`` and ``RATIO`` hold at the write's data phase, so a value written by the
+transfer just before counts. 0x1000 and 0x4000 themselves start. The running state, the shadow
+settings, the sweep, ``STATUS``, ``POINTS`` and the ``CTRL`` read-back stay as they were, whether
+the corrector was stopped or running. A write of ``CTRL`` with ``ENABLE`` = 0 is served as usual
+whatever the two registers hold, and so is a later start with usable values.
+
+A zero pitch places every grid point at the start phase. A ratio outside 16.0 to 64.0 fits no
+interferometer of the analyzer, so the scaled coarse phase (`Axis merge`_) cannot pick the fine
+phase's cycle count, and the sweep's points would carry held or wrong cycle counts.
 
 The refusal is made on the fabric side and no request reaches the sample domain. The write's data
 arrives 10 ns into its 20 ns data phase, which leaves no time for a decision on ``ahb_hwdata`` to
@@ -371,10 +395,13 @@ still ends an earlier request, the wait lasts until that request has ended, as f
 that needs the hand-over. Right behind a transfer to a *sample* register this adds 2
 ``fabric_clk`` cycles at 50 MHz (1 or 2 at a slower ``fabric_clk``), and one less for each idle
 cycle between the two transfers. After a fabric reset a refused start cannot come before the
-second cycle, because ``GRID_STEP`` resets to 0x004000 and must be written first, and it then
-sees the single wait state.
+second cycle, because ``GRID_STEP`` and ``RATIO`` reset to usable values (0x004000 and 0x2000)
+and one of them must be written first, and it then sees the single wait state. A sample reset
+leaves both registers as they are, so a start in the first cycle after it ends is refused when
+they hold an unusable value.
 
-In release 1.0 the start is taken, and the rules above still hold, so the block does not hang:
+Where a release takes a start with a zero pitch, the rules above still hold, so the block does
+not hang:
 the sweep gives point 0 with ``skip`` at its first sample, and after that a point with ``skip``
 only in a sample whose interval contains the start phase again. The grid numbers of those points
 count the candidates passed and do not number the grid. The next write of ``CTRL`` with a pitch
