@@ -179,5 +179,8 @@ include flow/handoff.mk
 # ECO revisions of both outlines
 include flow/eco.mk
 
+# Release 1.2: spare cells and the metal-only ECO
+include flow/metal_eco.mk
+
 clean:
 	rm -rf $(BUILD)
