@@ -163,14 +163,18 @@ ci:
 # Sign-off
 # The project's own checks run even where the command fails, and either failure fails the target.
 # The reduced revision is built from the base's final database and signed off after it. The ECO
-# revisions follow from the routed databases of both, and their release bars are run last.
+# revisions of release 1.1 follow from the routed databases of both, the spare-cell and metal-only
+# ECO revisions of release 1.2 from those, and the release bars of the newest revisions and the
+# hand-off come last.
 signoff: $(LAYOUT_FINAL)
 	status=0; signoff run $(SIGNOFF_CONFIG) || status=$$?; \
 	$(MAKE) layout-check LAYOUT_CHECK_DEF=$(BUILD)/final.def || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) CHECK_NETLIST=$(BUILD)/final.v || status=1;) \
 	$(MAKE) reduced-signoff || status=1; \
 	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) eco-release || status=1; \
+	$(MAKE) metal-signoff || status=1; \
+	$(MAKE) metal-release || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # Hand-off views of both revisions

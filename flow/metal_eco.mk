@@ -32,3 +32,143 @@ METAL_SYNTH = $(METAL_DIR)/synth.v
 
 metal-synth: metal-sources
 	$(MAKE) BUILD=$(METAL_DIR) RTL="$(METAL_RTL)" synth
+
+# Final stages of a revision that is made from another's routed database: fill, the netlist and
+# abstract, the timing views of each corner, and the GDS
+define finish_revision
+$(1)/final.odb $(1)/final.def $(1)/final.v $(1)/views/$(TOP).lef &: $(1)/routed.odb flow/final.tcl $$(LAYOUT_COMMON)
+	$$(LAYOUT_ENV) RESULTS=$(1) $$(PNR_RUN) -log $(1)/final.log flow/final.tcl
+
+$(1)/views/$(TOP)_%.lib $(1)/views/$(TOP)_%.spef: $(1)/final.odb flow/views.tcl scripts/liberty_corner.tcl $$(VIEW_SDC) $$(LAYOUT_TIMING)
+	$$(LAYOUT_ENV) RESULTS=$(1) CORNER=$$* CORNER_LIB_FILES="$$(call VIEW_CELL_LIB,$$*) $$(SRAM_RUN_LIBS)" \
+	    RC_RULES=$$(call VIEW_RC_RULES,$$*) VIEW_SDC_FILE=$$(VIEW_SDC) \
+	    $$(PNR_RUN) -log $(1)/views_$$*.log flow/views.tcl
+	tclsh scripts/liberty_corner.tcl $(1)/views/model/$(TOP)_$$*.lib $$(call VIEW_CELL_LIB,$$*) $$* $(1)/views/$(TOP)_$$*.lib
+
+$(1)/final.gds: $(1)/final.def flow/gds.py $$(SRAM_RUN_LEFS)
+	$$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$$< -rd gds_file=$$@ -rd top=$(TOP) \
+	    -rd technology=$$(PLATFORM_DIR)/sky130hd.lyt \
+	    -rd lef_files="$$(abspath $$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $$(SRAM_RUN_LEFS))" \
+	    -rd layouts="$$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $$(foreach macro,$$(SRAM_MACROS),$$(SRAM_DIR)/gds/$$(macro).gds)" \
+	    2>&1 | tee $(1)/gds.log
+endef
+
+# Spare cells in each ECO revision: clusters placed into free sites of its routed database, and
+# only their tie nets and the nets over them routed, with every other wire held
+SPARE = $(TOP)_spare
+REDUCED_SPARE = $(TOP)_reduced_spare
+SPARE_DIR = build/$(SPARE)
+SPARE_REDUCED_DIR = build/$(REDUCED_SPARE)
+
+define spare_revision
+$(1)/routed.odb: $(2)/routed.odb flow/spares.tcl flow/hold_route.tcl flow/eco_finish.tcl flow/eco_timing.tcl $$(LAYOUT_TIMING)
+	mkdir -p $(1)
+	cp -f $(2)/scan_chains.txt $(2)/power_sources.toml $(1)/
+	$$(LAYOUT_ENV) RESULTS=$(1) START_DB=$(2)/routed.odb $$(PNR_RUN) -log $(1)/spares.log flow/spares.tcl
+	$$(LAYOUT_ENV) RESULTS=$(1) RELEASE_LAYERS="li1 met1" HELD_LAYERS= TOP_LAYER=$$(SPARE_TOP_LAYER) ROUTER_CELLS=1 \
+	    $$(PNR_RUN) -log $(1)/spare_route.log flow/hold_route.tcl
+	$$(LAYOUT_ENV) RESULTS=$(1) ECO_REGISTERS= \
+	    RC_RULES_SLOW=$$(call VIEW_RC_RULES,ss_100C_1v60) RC_RULES_FAST=$$(call VIEW_RC_RULES,ff_n40C_1v95) \
+	    $$(PNR_RUN) -log $(1)/spare_finish.log flow/eco_finish.tcl
+endef
+SPARE_TOP_LAYER = met4
+
+$(eval $(call spare_revision,$(SPARE_DIR),$(ECO_DIR)))
+$(eval $(call spare_revision,$(SPARE_REDUCED_DIR),$(ECO_REDUCED_DIR)))
+$(foreach dir,$(SPARE_DIR) $(SPARE_REDUCED_DIR),$(eval $(call finish_revision,$(dir))))
+
+# Metal-only ECO of each spare-cell revision: the gate list wired from spare cells, with no cell
+# added, removed, moved or resized, and the changed nets routed on the lower metals with every
+# other wire held
+METAL_REDUCED = $(TOP)_reduced_metal
+METAL_REDUCED_DIR = build/$(METAL_REDUCED)
+METAL_TOP_LAYER = met4
+METAL_HELD_LAYERS = via4 met5
+
+define metal_revision
+$(1)/routed.odb: $(METAL_SYNTH) $(2)/routed.odb flow/metal_eco.tcl flow/hold_route.tcl flow/eco_finish.tcl flow/eco_timing.tcl $$(LAYOUT_TIMING)
+	mkdir -p $(1)
+	cp -f $(2)/scan_chains.txt $(2)/power_sources.toml $(1)/
+	$$(LAYOUT_ENV) RESULTS=$(1) START_DB=$(2)/routed.odb $$(PNR_RUN) -log $(1)/metal_eco.log flow/metal_eco.tcl
+	$$(LAYOUT_ENV) RESULTS=$(1) RELEASE_LAYERS="li1 met1" HELD_LAYERS="$$(METAL_HELD_LAYERS)" TOP_LAYER=$$(METAL_TOP_LAYER) \
+	    ROUTER_CELLS=0 $$(PNR_RUN) -log $(1)/metal_route.log flow/hold_route.tcl
+	$$(LAYOUT_ENV) RESULTS=$(1) ECO_REGISTERS="$$(ECO_REGISTERS)" \
+	    RC_RULES_SLOW=$$(call VIEW_RC_RULES,ss_100C_1v60) RC_RULES_FAST=$$(call VIEW_RC_RULES,ff_n40C_1v95) \
+	    $$(PNR_RUN) -log $(1)/metal_finish.log flow/eco_finish.tcl
+endef
+
+$(eval $(call metal_revision,$(METAL_DIR),$(SPARE_DIR)))
+$(eval $(call metal_revision,$(METAL_REDUCED_DIR),$(SPARE_REDUCED_DIR)))
+$(foreach dir,$(METAL_DIR) $(METAL_REDUCED_DIR),$(eval $(call finish_revision,$(dir))))
+
+METAL_FINAL = $(foreach dir,$(SPARE_DIR) $(SPARE_REDUCED_DIR) $(METAL_DIR) $(METAL_REDUCED_DIR),$(dir)/final.def $(dir)/final.gds \
+    $(foreach corner,$(VIEW_CORNERS),$(dir)/views/$(TOP)_$(corner).lib $(dir)/views/$(TOP)_$(corner).spef))
+
+.PHONY: spare metal metal-layout
+
+# The release 1.1 netlist and the release 1.2 netlist are each made in a make of their own, so that
+# the layout rules see them finished
+metal:
+	$(MAKE) eco-synth
+	$(MAKE) metal-synth
+	$(MAKE) metal-layout
+
+metal-layout: $(METAL_FINAL)
+
+# Sign-off of the four release 1.2 revisions and the project's own checks on their layouts
+# The spare-cell revisions carry release 1.1's function, so their reset simulation runs the
+# release 1.1 RTL, and the metal-only ECO revisions run the release 1.2 RTL. Every revision keeps
+# the chains of release 1.0.
+SPARE_REACH_UM = 500
+SPARE_CONFIG = signoff/$(SPARE).toml
+SPARE_REDUCED_CONFIG = signoff/$(REDUCED_SPARE).toml
+METAL_CONFIG = signoff/$(METAL).toml
+METAL_REDUCED_CONFIG = signoff/$(METAL_REDUCED).toml
+release_checks = CHECK_DIR=$(1)/checks CHECK_NETLIST=$(1)/final.v RTL="$(2)" CHECK_CHAINS=$(1)/scan_chains.txt \
+    CLOCK_DEF=$(1)/final.def CLOCK_SPEF=$(1)/views/$(TOP)_%.spef NOTCH_DEF=$(1)/final.def NOTCH_LEF=$(1)/views/$(TOP).lef
+
+.PHONY: metal-check metal-signoff metal-release
+
+# Floorplan, scan and spare rules on the four layouts
+metal-check: $(METAL_FINAL) scripts/check_floorplan.tcl
+	status=0; \
+	for dir in $(SPARE_DIR) $(METAL_DIR); do \
+	    $(LAYOUT_ENV) DEF_FILE=$$dir/final.def SPARE_REACH_UM=$(SPARE_REACH_UM) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	done; \
+	for dir in $(SPARE_REDUCED_DIR) $(METAL_REDUCED_DIR); do \
+	    $(REDUCED_ENV) OUTLINE=reduced DEF_FILE=$$dir/final.def SPARE_REACH_UM=$(SPARE_REACH_UM) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	done; \
+	exit $$status
+
+metal-signoff: metal
+	status=0; \
+	for config in $(SPARE_CONFIG) $(SPARE_REDUCED_CONFIG) $(METAL_CONFIG) $(METAL_REDUCED_CONFIG); do \
+	    signoff run $$config --out build/signoff/$$(basename $$config .toml) || status=$$?; \
+	done; \
+	$(MAKE) metal-check || status=1; \
+	$(MAKE) points-wrap points-wrap-bad-input RTL="$(METAL_RTL)" POINTS_WRAP_DIR=$(METAL_DIR)/checks/points_wrap || status=1; \
+	$(MAKE) refusal-failures || status=1; \
+	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) $(call release_checks,$(SPARE_DIR),$(ECO_RTL)) || status=1;) \
+	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) $(call release_checks,$(SPARE_REDUCED_DIR),$(ECO_RTL)) || status=1;) \
+	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) $(call release_checks,$(METAL_DIR),$(METAL_RTL)) || status=1;) \
+	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) $(call release_checks,$(METAL_REDUCED_DIR),$(METAL_RTL)) || status=1;) \
+	exit $$status
+
+# Release bars of the four revisions
+metal-release: metal
+	status=0; \
+	for config in $(SPARE_CONFIG) $(SPARE_REDUCED_CONFIG) $(METAL_CONFIG) $(METAL_REDUCED_CONFIG); do \
+	    signoff run $$config --release --out build/signoff/$$(basename $$config .toml)-release || status=$$?; \
+	done; \
+	exit $$status
+
+# Hand-off of the four revisions beside those of releases 1.0 and 1.1
+METAL_REVISIONS = $(SPARE) $(REDUCED_SPARE) $(METAL) $(METAL_REDUCED)
+HANDOFF_LAYOUT_$(SPARE) = $(SPARE_DIR)
+HANDOFF_LAYOUT_$(REDUCED_SPARE) = $(SPARE_REDUCED_DIR)
+HANDOFF_LAYOUT_$(METAL) = $(METAL_DIR)
+HANDOFF_LAYOUT_$(METAL_REDUCED) = $(METAL_REDUCED_DIR)
+$(foreach revision,$(METAL_REVISIONS),$(eval $(call handoff_revision,$(revision),$(HANDOFF_LAYOUT_$(revision)))))
+.SECONDARY: $(foreach revision,$(METAL_REVISIONS),$(foreach kind,block view,$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECKS)/$(revision)/$(kind)_$(corner).txt)))
+
+handoff: $(foreach revision,$(METAL_REVISIONS),$(HANDOFF_ROOT)/$(revision)/$(TOP).sha256)

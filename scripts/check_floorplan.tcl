@@ -180,7 +180,10 @@ foreach inst $macros {
 }
 
 # Cells outside the macro halos, and utilization over the free area of the L core
+# Spare cells (named spare_*) are counted apart from the function's cells.
 set cells 0
+set spare_area 0
+set spares {}
 set intruders 0
 set keepouts {}
 foreach inst $macros {
@@ -200,6 +203,11 @@ foreach inst [$block getInsts] {
     }
   }
   if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {__(tap|fill|decap)} [$master getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [um [$box getDX]] * [um [$box getDY]]}]
+    lappend spares $inst
     continue
   }
   set cells [expr {$cells + [um [$box getDX]] * [um [$box getDY]]}]
@@ -222,6 +230,67 @@ set low [expr {$aim / (1.0 + $growth) - 0.01}]
 set high_share [expr {$aim + 0.01}]
 check [expr {$placed_share >= $low && $placed_share <= $high_share}] [format "utilization %.1f%% of %.0f um2 free, within %.1f%% to %.1f%%" \
   [expr {100 * $placed_share}] $free [expr {100 * $low}] [expr {100 * $high_share}]]
+puts [format "check: spare cells %d, %.1f um2, %.2f%% of the free area" [llength $spares] $spare_area [expr {100 * $spare_area / $free}]]
+
+# Spare cells: every input tied low by its own cluster's tie cell, and every register within the
+# reach of a spare that SPARE_REACH_UM gives
+if {[info exists ::env(SPARE_REACH_UM)] && $::env(SPARE_REACH_UM) ne ""} {
+  check [expr {[llength $spares] > 0}] "[llength $spares] spare cells"
+  set untied {}
+  set logic {}
+  foreach inst $spares {
+    if {![regexp {^spare_(.+)_(tie|\d+)$} [$inst getName] found cluster kind]} {
+      lappend untied [$inst getName]
+      continue
+    }
+    if {$kind eq "tie"} {
+      continue
+    }
+    lappend logic $inst
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[[$other getInst] getName] eq "spare_${cluster}_tie" && [[$other getMTerm] getName] eq "LO"} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  check [expr {[llength $untied] == 0}] "every input of [llength $logic] spare cells tied low by its cluster's tie cell [lrange $untied 0 3]"
+  set reach [expr {round($::env(SPARE_REACH_UM) * 1000)}]
+  set places [lmap inst $logic {$inst getLocation}]
+  set worst 0
+  set worst_name none
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] eq "NULL" || [string match spare_* [$inst getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set nearest {}
+    foreach place $places {
+      lassign $place sx sy
+      set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest eq {} || $nearest > $worst} {
+      set worst [expr {$nearest eq {} ? inf : $nearest}]
+      set worst_name [$inst getName]
+    }
+  }
+  check [expr {$worst <= $reach}] [format "every register within %.0f um of a spare cell, farthest %.1f um (%s)" \
+    [um $reach] [um $worst] $worst_name]
+}
 
 # The east strip: its width takes the given share of the base's free area, in whole sites. The
 # base keeps it clear of macros, and the reduced revision has given it up.
@@ -419,16 +488,19 @@ proc repeated_nets {net {inverted 0} {depth 0}} {
   return $nets
 }
 set scan_flops 0
+set spare_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[$inst findITerm SCD] ne "NULL"} {
     incr scan_flops
+  } elseif {[string match spare_* [$inst getName]]} {
+    incr spare_flops
   } elseif {[regexp {__e?df} $master_name]} {
     lappend plain_flops [$inst getName]
   }
 }
-check [expr {$plain_flops eq ""}] "every flip-flop is a scan flip-flop ($scan_flops) [lrange $plain_flops 0 3]"
+check [expr {$plain_flops eq ""}] "every flip-flop is a scan flip-flop ($scan_flops) [lrange $plain_flops 0 3], $spare_flops spare flip-flops outside the chains"
 set chained 0
 set fabric_chains 0
 set fabric_total 0
