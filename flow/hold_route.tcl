@@ -150,8 +150,10 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
 }
 global_route
 set drc_report $results/route_drc.rpt
+# Where the stage may add no cell, antennas are cured with metal bridges alone
+set antenna_cure [expr {$::env(ROUTER_CELLS) ? {} : {-bridge_antennas}}]
 detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer -top_routing_layer $top_layer \
-  -droute_end_iter $route_iterations
+  -droute_end_iter $route_iterations {*}$antenna_cure
 set unrouted {}
 foreach name [dict keys $to_route] {
   set net [$block findNet $name]

@@ -23,7 +23,7 @@ set gate_list {
   ratio_any_c    or4   {A u_regs.ratio[8]! B u_regs.ratio[9]! C u_regs.ratio[10]! D u_regs.ratio[11]!}  ratio_any_c
   ratio_any_d    or4   {A u_regs.ratio[12]! B u_regs.ratio[13]! C low D low}                            ratio_any_d
   ratio_low_bits or4   {A ratio_any_a B ratio_any_b C ratio_any_c D ratio_any_d}                        ratio_low_bits
-  ratio_from_16  or4   {A ratio_any_d B u_regs.ratio[14]! C u_regs.ratio[15]! D low}                   ratio_from_16
+  ratio_from_16  or4   {A ratio_any_d B u_regs.ratio[14]! C low D low}                                  ratio_from_16
   ratio_to_64    a21oi {A1 u_regs.ratio[14]! A2 ratio_low_bits B1 u_regs.ratio[15]!}                    ratio_to_64
   ratio_outside  nand2 {A ratio_from_16 B ratio_to_64}                                                 ratio_outside
   start_ratio_n  nand2 {A eco_cell_3/A B ratio_outside}                                                start_ratio_n

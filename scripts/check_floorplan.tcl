@@ -230,14 +230,16 @@ set low [expr {$aim / (1.0 + $growth) - 0.01}]
 set high_share [expr {$aim + 0.01}]
 check [expr {$placed_share >= $low && $placed_share <= $high_share}] [format "utilization %.1f%% of %.0f um2 free, within %.1f%% to %.1f%%" \
   [expr {100 * $placed_share}] $free [expr {100 * $low}] [expr {100 * $high_share}]]
-puts [format "check: spare cells %d, %.1f um2, %.2f%% of the free area" [llength $spares] $spare_area [expr {100 * $spare_area / $free}]]
+puts [format "check: spare cells and their tie cells %d, %.1f um2, %.2f%% of the free area" [llength $spares] $spare_area \
+  [expr {100 * $spare_area / $free}]]
 
-# Spare cells: every input tied low by its own cluster's tie cell, and every register within the
-# reach of a spare that SPARE_REACH_UM gives
+# Spare cells: every input of a spare whose output is open tied low by its own cluster's tie cell,
+# and every register within the reach of a spare that SPARE_REACH_UM gives. A spare whose output
+# drives a net is in use.
 if {[info exists ::env(SPARE_REACH_UM)] && $::env(SPARE_REACH_UM) ne ""} {
-  check [expr {[llength $spares] > 0}] "[llength $spares] spare cells"
   set untied {}
   set logic {}
+  set in_use {}
   foreach inst $spares {
     if {![regexp {^spare_(.+)_(tie|\d+)$} [$inst getName] found cluster kind]} {
       lappend untied [$inst getName]
@@ -247,6 +249,16 @@ if {[info exists ::env(SPARE_REACH_UM)] && $::env(SPARE_REACH_UM) ne ""} {
       continue
     }
     lappend logic $inst
+    set driving 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set driving 1
+      }
+    }
+    if {$driving} {
+      lappend in_use [$inst getName]
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -265,7 +277,8 @@ if {[info exists ::env(SPARE_REACH_UM)] && $::env(SPARE_REACH_UM) ne ""} {
       }
     }
   }
-  check [expr {[llength $untied] == 0}] "every input of [llength $logic] spare cells tied low by its cluster's tie cell [lrange $untied 0 3]"
+  check [expr {[llength $logic] > 0}] "[llength $logic] spare cells, [llength $in_use] of them in use"
+  check [expr {[llength $untied] == 0}] "every input of the [expr {[llength $logic] - [llength $in_use]}] free spare cells tied low by its cluster's tie cell [lrange $untied 0 3]"
   set reach [expr {round($::env(SPARE_REACH_UM) * 1000)}]
   set places [lmap inst $logic {$inst getLocation}]
   set worst 0
@@ -494,7 +507,7 @@ foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[$inst findITerm SCD] ne "NULL"} {
     incr scan_flops
-  } elseif {[string match spare_* [$inst getName]]} {
+  } elseif {[regexp {__e?df} $master_name] && [string match spare_* [$inst getName]]} {
     incr spare_flops
   } elseif {[regexp {__e?df} $master_name]} {
     lappend plain_flops [$inst getName]

@@ -52,7 +52,7 @@ max = 3438342
 
 [[goal]]
 figure = "free_utilisation_pct"
-value = "100 * (cell_area_um2 - 3030.4) / (core_area_um2 - macro_area_um2 - 981040.9)"
+value = "100 * (cell_area_um2 - 3120.5) / (core_area_um2 - macro_area_um2 - 981040.9)"
 min = 46.3
 max = 48.3
 

@@ -42,15 +42,15 @@ figure = "cells_resized"
 max = 0
 
 # targets of the reduced outline: its die, and 47% of the free area of the L for the function's
-# cells. The spare cells' area (3,030.4 um2, the plan's fixed set for this outline, spare_cells.txt) is counted
-# apart, so it is taken off the cell area here.
+# cells. The area of the spare cells and their tie cells (3,120.5 um2, a fixed set from the spare
+# plan, as scripts/check_floorplan.tcl reports it) is counted apart, so it is taken off here.
 [[goal]]
 figure = "die_area_um2"
 max = 3438342
 
 [[goal]]
 figure = "free_utilisation_pct"
-value = "100 * (cell_area_um2 - 3030.4) / (core_area_um2 - macro_area_um2 - 981040.9)"
+value = "100 * (cell_area_um2 - 3120.5) / (core_area_um2 - macro_area_um2 - 981040.9)"
 min = 46.3
 max = 48.3
 
