@@ -63,12 +63,14 @@ EQ_CLOCKS = sample_clk fabric_clk
 
 # Content stamps
 # A stamp is rewritten only when the contents of its files or settings change, so a file that is
-# saved again unchanged starts no rebuild.
+# saved again unchanged starts no rebuild. The stamp goes to STAMPS unless a fourth argument names
+# another folder. Its lines run under make -n and -q as well, because make would otherwise take
+# every stamp as rewritten and list each stage after it as out of date.
 define content_stamp
-$(STAMPS)/$(1).sha256: FORCE
-	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+$(or $(4),$(STAMPS))/$(1).sha256: FORCE
+	@+mkdir -p $$(@D)
+	@+{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@+if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 endef
 $(eval $(call content_stamp,rtl,$(RTL),$(TOP)))
 $(eval $(call content_stamp,sdc,$(SDC_FILES),))

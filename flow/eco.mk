@@ -41,9 +41,18 @@ eco-synth: eco-sources
 ECO_REGISTERS = u_cdc.req u_ahb.hreadyout u_ahb.hresp
 
 # ECO stage and the stages after it, for one revision: its folder and the folder of its start
+# The stamp names begin with eco_ because the make that synthesizes the ECO has BUILD set to
+# $(ECO_DIR), so that its own layout stamps fall in the same folder.
 define eco_revision
-$(1)/routed.odb: $(ECO_SYNTH) $(2)/routed.odb flow/eco.tcl flow/eco_route.tcl flow/eco_finish.tcl flow/eco_timing.tcl \
-    flow/eco.mk $$(LAYOUT_TIMING)
+$(call content_stamp,eco_routed,flow/eco.tcl flow/eco_route.tcl flow/eco_finish.tcl flow/eco_timing.tcl $(LAYOUT_SCRIPTS),$(ECO_REGISTERS),$(1)/stamps)
+
+$(call content_stamp,eco_final,flow/final.tcl $(LAYOUT_SCRIPTS),,$(1)/stamps)
+
+$(call content_stamp,eco_views,flow/views.tcl scripts/liberty_corner.tcl $(LAYOUT_SCRIPTS),,$(1)/stamps)
+
+$(call content_stamp,eco_gds,flow/gds.py,,$(1)/stamps)
+
+$(1)/routed.odb: $(ECO_SYNTH) $(2)/routed.odb $(1)/stamps/eco_routed.sha256 $$(LAYOUT_TIMING)
 	mkdir -p $(1)
 	cp -f $(2)/scan_chains.txt $(2)/power_sources.toml $(1)/
 	$$(LAYOUT_ENV) RESULTS=$(1) START_DB=$(2)/routed.odb ECO_NETLIST=$(ECO_SYNTH) ECO_REGISTERS="$(ECO_REGISTERS)" \
@@ -54,16 +63,16 @@ $(1)/routed.odb: $(ECO_SYNTH) $(2)/routed.odb flow/eco.tcl flow/eco_route.tcl fl
 	    RC_RULES_SLOW=$$(call VIEW_RC_RULES,ss_100C_1v60) RC_RULES_FAST=$$(call VIEW_RC_RULES,ff_n40C_1v95) \
 	    $$(PNR_RUN) -log $(1)/eco_finish.log flow/eco_finish.tcl
 
-$(1)/final.odb $(1)/final.def $(1)/final.v $(1)/views/$(TOP).lef &: $(1)/routed.odb flow/final.tcl $$(LAYOUT_COMMON)
+$(1)/final.odb $(1)/final.def $(1)/final.v $(1)/views/$(TOP).lef &: $(1)/routed.odb $(1)/stamps/eco_final.sha256 $$(LAYOUT_COMMON)
 	$$(LAYOUT_ENV) RESULTS=$(1) $$(PNR_RUN) -log $(1)/final.log flow/final.tcl
 
-$(1)/views/$(TOP)_%.lib $(1)/views/$(TOP)_%.spef: $(1)/final.odb flow/views.tcl scripts/liberty_corner.tcl $$(VIEW_SDC) $$(LAYOUT_TIMING)
+$(1)/views/$(TOP)_%.lib $(1)/views/$(TOP)_%.spef: $(1)/final.odb $(1)/stamps/eco_views.sha256 $$(VIEW_SDC) $$(LAYOUT_TIMING)
 	$$(LAYOUT_ENV) RESULTS=$(1) CORNER=$$* CORNER_LIB_FILES="$$(call VIEW_CELL_LIB,$$*) $$(SRAM_RUN_LIBS)" \
 	    RC_RULES=$$(call VIEW_RC_RULES,$$*) VIEW_SDC_FILE=$$(VIEW_SDC) \
 	    $$(PNR_RUN) -log $(1)/views_$$*.log flow/views.tcl
 	tclsh scripts/liberty_corner.tcl $(1)/views/model/$(TOP)_$$*.lib $$(call VIEW_CELL_LIB,$$*) $$* $(1)/views/$(TOP)_$$*.lib
 
-$(1)/final.gds: $(1)/final.def flow/gds.py $$(SRAM_RUN_LEFS)
+$(1)/final.gds: $(1)/final.def $(1)/stamps/eco_gds.sha256 $$(SRAM_RUN_LEFS)
 	$$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$$< -rd gds_file=$$@ -rd top=$(TOP) \
 	    -rd technology=$$(PLATFORM_DIR)/sky130hd.lyt \
 	    -rd lef_files="$$(abspath $$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $$(SRAM_RUN_LEFS))" \
@@ -106,7 +115,7 @@ ECO_CHECKS_REDUCED = CHECK_DIR=$(ECO_REDUCED_DIR)/checks CHECK_NETLIST=$(ECO_RED
 .PHONY: eco-check eco-signoff eco-release
 
 # Floorplan and scan rules on both ECO layouts
-eco-check: $(ECO_DIR)/final.def $(ECO_REDUCED_DIR)/final.def scripts/check_floorplan.tcl
+eco-check: $(ECO_DIR)/final.def $(ECO_REDUCED_DIR)/final.def $(STAMPS)/floorplan_check.sha256
 	$(LAYOUT_ENV) DEF_FILE=$(ECO_DIR)/final.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 	$(REDUCED_ENV) OUTLINE=reduced DEF_FILE=$(ECO_REDUCED_DIR)/final.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 

@@ -25,6 +25,15 @@ HANDOFF_VIEW_PESSIMISM = 0.100
 
 .PHONY: handoff handoff-check handoff-bad-inputs handoff-clean
 
+# Content stamps of the steps, shared by every revision
+# The tolerances and the clocks change the checks' verdicts, so they are kept in their stamps.
+HANDOFF_STAMPS = $(HANDOFF_ROOT)/stamps
+$(eval $(call content_stamp,standalone_sdc,scripts/handoff_sdc.tcl,,$(HANDOFF_STAMPS)))
+$(eval $(call content_stamp,block_slacks,scripts/port_slacks.tcl,,$(HANDOFF_STAMPS)))
+$(eval $(call content_stamp,view_slacks,scripts/port_slacks.tcl,,$(HANDOFF_STAMPS)))
+$(eval $(call content_stamp,compare_slacks,scripts/compare_slacks.tcl,$(HANDOFF_VIEW_TOLERANCE) $(HANDOFF_VIEW_PESSIMISM),$(HANDOFF_STAMPS)))
+$(eval $(call content_stamp,sdc_check,scripts/check_sdc.tcl,$(foreach mode,$(HANDOFF_MODES),$(mode): $(HANDOFF_CLOCKS_$(mode))),$(HANDOFF_STAMPS)))
+
 # Each revision's folder, its views, standalone SDC and checks
 define handoff_revision
 HANDOFF_SDCS_$(1) = $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(VIEW_CORNERS),$(2)/views/$(TOP)_$$(mode)_$$(corner).sdc))
@@ -34,14 +43,14 @@ HANDOFF_OK_$(1) = $$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECKS)/$(1)/views
     $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECKS)/$(1)/sdc_$$(mode)_$$(corner).ok))
 
 # Standalone SDC of each mode, with the clock arrivals of this revision at each corner
-$(2)/views/$(TOP)_func_%.sdc: $(2)/final.v $(2)/views/$(TOP)_%.spef scripts/handoff_sdc.tcl $(SDC_FILES)
+$(2)/views/$(TOP)_func_%.sdc: $(2)/final.v $(2)/views/$(TOP)_%.spef $(HANDOFF_STAMPS)/standalone_sdc.sha256 $(STAMPS)/sdc.sha256
 	$$(call handoff_sdc,$(2),func,$$*)
 
-$(2)/views/$(TOP)_shift_%.sdc: $(2)/final.v $(2)/views/$(TOP)_%.spef scripts/handoff_sdc.tcl $(SDC_FILES)
+$(2)/views/$(TOP)_shift_%.sdc: $(2)/final.v $(2)/views/$(TOP)_%.spef $(HANDOFF_STAMPS)/standalone_sdc.sha256 $(STAMPS)/sdc.sha256
 	$$(call handoff_sdc,$(2),shift,$$*)
 
 # Boundary slacks of the routed block, timed as sign-off times it
-$(HANDOFF_CHECKS)/$(1)/block_%.txt: $(2)/final.v $(2)/views/$(TOP)_%.spef scripts/port_slacks.tcl $(SDC_FILES)
+$(HANDOFF_CHECKS)/$(1)/block_%.txt: $(2)/final.v $(2)/views/$(TOP)_%.spef $(HANDOFF_STAMPS)/block_slacks.sha256 $(STAMPS)/sdc.sha256
 	@mkdir -p $$(@D)
 	KIND=block CORNER=$$* TOP=$(TOP) NETLIST=$(2)/final.v SPEF_FILE=$(2)/views/$(TOP)_$$*.spef \
 	    LIB_FILES="$$(call HANDOFF_LIBS,$$*)" SDC_FILE=$(SDC_FUNC) REPORT_FILE=$$@ \
@@ -49,19 +58,19 @@ $(HANDOFF_CHECKS)/$(1)/block_%.txt: $(2)/final.v $(2)/views/$(TOP)_%.spef script
 	    status=$$$$?; grep '^port-slacks:' $$(@:.txt=.log) || tail -n 5 $$(@:.txt=.log); exit $$$$status
 
 # Boundary slacks of the view in a wrapper, with the standalone SDC of its corner
-$(HANDOFF_CHECKS)/$(1)/view_%.txt: $(2)/views/$(TOP)_%.lib $(2)/views/$(TOP)_func_%.sdc $(2)/final.v scripts/port_slacks.tcl
+$(HANDOFF_CHECKS)/$(1)/view_%.txt: $(2)/views/$(TOP)_%.lib $(2)/views/$(TOP)_func_%.sdc $(2)/final.v $(HANDOFF_STAMPS)/view_slacks.sha256
 	@mkdir -p $$(@D)
 	$$(call handoff_view_slacks,$(2)/views/$(TOP)_$$*.lib,$(2)/views/$(TOP)_func_$$*.sdc,$$*,$$@,$(2)/final.v)
 
-$(HANDOFF_CHECKS)/$(1)/views_%.ok: $(HANDOFF_CHECKS)/$(1)/block_%.txt $(HANDOFF_CHECKS)/$(1)/view_%.txt scripts/compare_slacks.tcl
+$(HANDOFF_CHECKS)/$(1)/views_%.ok: $(HANDOFF_CHECKS)/$(1)/block_%.txt $(HANDOFF_CHECKS)/$(1)/view_%.txt $(HANDOFF_STAMPS)/compare_slacks.sha256
 	tclsh scripts/compare_slacks.tcl $$(word 1,$$^) $$(word 2,$$^) $(HANDOFF_VIEW_TOLERANCE) $(HANDOFF_VIEW_PESSIMISM) "$(1) $$*"
 	@touch $$@
 
 # Each standalone SDC read by the timer without the helper
-$(HANDOFF_CHECKS)/$(1)/sdc_func_%.ok: $(2)/views/$(TOP)_func_%.sdc scripts/check_sdc.tcl
+$(HANDOFF_CHECKS)/$(1)/sdc_func_%.ok: $(2)/views/$(TOP)_func_%.sdc $(HANDOFF_STAMPS)/sdc_check.sha256
 	$$(call handoff_check_sdc,$(2),func,$$*,$$<)
 
-$(HANDOFF_CHECKS)/$(1)/sdc_shift_%.ok: $(2)/views/$(TOP)_shift_%.sdc scripts/check_sdc.tcl
+$(HANDOFF_CHECKS)/$(1)/sdc_shift_%.ok: $(2)/views/$(TOP)_shift_%.sdc $(HANDOFF_STAMPS)/sdc_check.sha256
 	$$(call handoff_check_sdc,$(2),shift,$$*,$$<)
 
 # Copy the checked files into the revision's folder, with their checksums

@@ -16,10 +16,12 @@ SRAM_RUN_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEW_DIR)/$(macro)_TT_1p8V
 SRAM_RUN_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEW_DIR)/$(macro).lef)
 SRAM_VIEWS = $(SRAM_RUN_LIBS) $(SRAM_RUN_LEFS)
 
-$(SRAM_VIEW_DIR)/%.lib: $(SRAM_DIR)/lib/%.lib scripts/sram_views.tcl
+$(eval $(call content_stamp,sram_views,scripts/sram_views.tcl))
+
+$(SRAM_VIEW_DIR)/%.lib: $(SRAM_DIR)/lib/%.lib $(STAMPS)/sram_views.sha256
 	tclsh scripts/sram_views.tcl liberty $< $@
 
-$(SRAM_VIEW_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef scripts/sram_views.tcl
+$(SRAM_VIEW_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef $(STAMPS)/sram_views.sha256
 	tclsh scripts/sram_views.tcl lef $< $@
 
 # Libraries by corner; the SRAMs' typical view serves both
@@ -31,8 +33,26 @@ LAYOUT_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR
   RESULTS=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
   LIB_FILES="$(LAYOUT_LIBS)" SLOW_LIB_FILES="$(LAYOUT_SLOW_LIBS)" FAST_LIB_FILES="$(LAYOUT_FAST_LIBS)" \
   DONT_USE="$(DONT_USE_CELLS)" TAP_CELL_NAME=sky130_fd_sc_hd__tapvpwrvgnd_1
-LAYOUT_COMMON = flow/load.tcl flow/settings.tcl $(SRAM_VIEWS)
-LAYOUT_TIMING = $(LAYOUT_COMMON) $(or $(SDC_FILES),$(LAYOUT_SDC))
+LAYOUT_COMMON = $(SRAM_VIEWS)
+LAYOUT_TIMING = $(LAYOUT_COMMON) $(STAMPS)/sdc.sha256
+
+# Content stamps of the stages
+# A stage's stamp holds the scripts that it runs, sources or reads.
+LAYOUT_SCRIPTS = flow/load.tcl flow/settings.tcl
+$(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/svc.pins $(LAYOUT_SCRIPTS)))
+$(eval $(call content_stamp,scan,flow/scan_swap.tcl $(LAYOUT_SCRIPTS)))
+$(eval $(call content_stamp,pdn,flow/pdn.tcl $(LAYOUT_SCRIPTS)))
+$(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS)))
+$(eval $(call content_stamp,repair,flow/repair.tcl $(LAYOUT_SCRIPTS)))
+$(eval $(call content_stamp,cts,flow/cts.tcl $(LAYOUT_SCRIPTS)))
+$(eval $(call content_stamp,grt,flow/global_route.tcl $(LAYOUT_SCRIPTS)))
+$(eval $(call content_stamp,route,flow/route.tcl $(LAYOUT_SCRIPTS)))
+$(eval $(call content_stamp,final,flow/final.tcl $(LAYOUT_SCRIPTS)))
+$(eval $(call content_stamp,views,flow/views.tcl scripts/liberty_corner.tcl $(LAYOUT_SCRIPTS)))
+$(eval $(call content_stamp,gds,flow/gds.py))
+$(eval $(call content_stamp,floorplan_check,scripts/check_floorplan.tcl flow/settings.tcl flow/svc.pins))
+$(eval $(call content_stamp,images,flow/images.tcl flow/settings.tcl))
+$(eval $(call content_stamp,picture,flow/layout_image.py))
 
 VIEW_DIR = $(LAYOUT_DIR)/views
 
@@ -47,17 +67,17 @@ scan: $(LAYOUT_DIR)/scan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
 place: $(LAYOUT_DIR)/placed.odb
 
-$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_NETLIST) flow/floorplan.tcl flow/svc.pins $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_NETLIST) $(STAMPS)/floorplan.sha256 $(LAYOUT_COMMON)
 	mkdir -p $(LAYOUT_DIR)
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/floorplan.log flow/floorplan.tcl
 
-$(LAYOUT_DIR)/scan.odb: $(LAYOUT_DIR)/floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/scan.odb: $(LAYOUT_DIR)/floorplan.odb $(STAMPS)/scan.sha256 $(LAYOUT_COMMON)
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/scan.log flow/scan_swap.tcl
 
-$(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/scan.odb flow/pdn.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/scan.odb $(STAMPS)/pdn.sha256 $(LAYOUT_COMMON)
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/pdn.log flow/pdn.tcl
 
-$(LAYOUT_DIR)/placed.odb: $(LAYOUT_DIR)/pdn.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_TIMING)
+$(LAYOUT_DIR)/placed.odb: $(LAYOUT_DIR)/pdn.odb $(STAMPS)/place.sha256 $(LAYOUT_TIMING)
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/place.log flow/place.tcl
 
 # Repair, clock trees and routing
@@ -67,20 +87,20 @@ grt: $(LAYOUT_DIR)/grt.odb
 route: $(LAYOUT_DIR)/routed.odb
 final: $(LAYOUT_DIR)/final.odb
 
-$(LAYOUT_DIR)/repaired.odb: $(LAYOUT_DIR)/placed.odb flow/repair.tcl $(LAYOUT_TIMING)
+$(LAYOUT_DIR)/repaired.odb: $(LAYOUT_DIR)/placed.odb $(STAMPS)/repair.sha256 $(LAYOUT_TIMING)
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/repair.log flow/repair.tcl
 
-$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/repaired.odb flow/cts.tcl $(LAYOUT_TIMING)
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/repaired.odb $(STAMPS)/cts.sha256 $(LAYOUT_TIMING)
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/cts.log flow/cts.tcl
 
-$(LAYOUT_DIR)/grt.odb: $(LAYOUT_DIR)/cts.odb flow/global_route.tcl $(LAYOUT_TIMING)
+$(LAYOUT_DIR)/grt.odb: $(LAYOUT_DIR)/cts.odb $(STAMPS)/grt.sha256 $(LAYOUT_TIMING)
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/grt.log flow/global_route.tcl
 
-$(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/grt.odb flow/route.tcl $(LAYOUT_TIMING)
+$(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/grt.odb $(STAMPS)/route.sha256 $(LAYOUT_TIMING)
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/route.log flow/route.tcl
 
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(VIEW_DIR)/$(TOP).lef &: \
-    $(LAYOUT_DIR)/routed.odb flow/final.tcl $(LAYOUT_COMMON)
+    $(LAYOUT_DIR)/routed.odb $(STAMPS)/final.sha256 $(LAYOUT_COMMON)
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/final.log flow/final.tcl
 
 # Timing views and parasitics, one session a corner
@@ -102,12 +122,12 @@ views: $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SPEFS)
 
 VIEW_SDC_COMMON = constraints/svc_common.sdc
 
-$(VIEW_SDC): $(SDC_FUNC) $(VIEW_SDC_COMMON)
+$(VIEW_SDC): $(STAMPS)/sdc.sha256
 	mkdir -p $(@D)
 	cp -f $(SDC_FUNC) $@
 	grep -v 'set_driving_cell' $(VIEW_SDC_COMMON) > $(@D)/$(notdir $(VIEW_SDC_COMMON))
 
-$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/final.odb flow/views.tcl scripts/liberty_corner.tcl $(VIEW_SDC) $(LAYOUT_TIMING)
+$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/final.odb $(STAMPS)/views.sha256 $(VIEW_SDC) $(LAYOUT_TIMING)
 	$(LAYOUT_ENV) CORNER=$* CORNER_LIB_FILES="$(call VIEW_CELL_LIB,$*) $(SRAM_RUN_LIBS)" \
 	    RC_RULES=$(call VIEW_RC_RULES,$*) VIEW_SDC_FILE=$(VIEW_SDC) \
 	    $(PNR_RUN) -log $(LAYOUT_DIR)/views_$*.log flow/views.tcl
@@ -116,7 +136,7 @@ $(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/final.odb flow
 # GDS, merged from the DEF and the kit's cell and SRAM layouts
 gds: $(LAYOUT_DIR)/final.gds
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py $(SRAM_RUN_LEFS)
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(STAMPS)/gds.sha256 $(SRAM_RUN_LEFS)
 	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ -rd top=$(TOP) \
 	    -rd technology=$(PLATFORM_DIR)/sky130hd.lyt \
 	    -rd lef_files="$(abspath $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_RUN_LEFS))" \
@@ -130,7 +150,7 @@ LAYOUT_FINAL = $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(SRAM_RUN_LEFS) 
 # Floorplan and scan check, on the placed design unless LAYOUT_CHECK_DEF names another
 LAYOUT_CHECK_DEF ?= $(LAYOUT_DIR)/placed.def
 
-layout-check: $(LAYOUT_DIR)/placed.odb scripts/check_floorplan.tcl
+layout-check: $(LAYOUT_DIR)/placed.odb $(STAMPS)/floorplan_check.sha256
 	$(LAYOUT_ENV) DEF_FILE=$(LAYOUT_CHECK_DEF) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # Notch check: no cell, row, pin, wire or obstruction of the block in the notch, and the L as the
@@ -142,13 +162,13 @@ SIGNOFF_CHECKS += notch-check
 notch-check:
 	$(LAYOUT_ENV) DEF_FILE=$(NOTCH_DEF) LEF_FILE=$(NOTCH_LEF) $(OPENROAD) -no_init -exit scripts/check_notch.tcl
 
-layout-images: $(LAYOUT_DIR)/placed.odb flow/images.tcl
+layout-images: $(LAYOUT_DIR)/placed.odb $(STAMPS)/images.sha256
 	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -threads $(THREADS) -exit flow/images.tcl
 
 # Small picture of the routed layout
 LAYOUT_PICTURE = $(LAYOUT_DIR)/final.png
 layout-picture: $(LAYOUT_PICTURE)
 
-$(LAYOUT_PICTURE): $(LAYOUT_DIR)/final.gds flow/layout_image.py
+$(LAYOUT_PICTURE): $(LAYOUT_DIR)/final.gds $(STAMPS)/picture.sha256
 	$(KLAYOUT) -zz -r flow/layout_image.py -rd gds_file=$< -rd image_file=$@ -rd width=800 \
 	    -rd layer_props=$(PLATFORM_DIR)/sky130hd.lyp

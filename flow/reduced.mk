@@ -17,40 +17,54 @@ REDUCED_PLACE_DENSITY = 0.65
 REDUCED_ENV = $(LAYOUT_ENV) RESULTS=$(REDUCED_DIR) BASE_RESULTS=$(BUILD) SCAN_LINKS=$(REDUCED_DIR)/scan_links.txt \
   PLACE_INCREMENTAL=1 PLACE_DENSITY=$(REDUCED_PLACE_DENSITY)
 
+# Content stamps of the stages, in the reduced folder
+# The density is kept in the placement's stamp, so that a new value places the design again.
+REDUCED_STAMPS = $(REDUCED_DIR)/stamps
+$(eval $(call content_stamp,outline,flow/reduced.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
+$(eval $(call content_stamp,pdn,flow/pdn.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
+$(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS),$(REDUCED_PLACE_DENSITY),$(REDUCED_STAMPS)))
+$(eval $(call content_stamp,repair,flow/repair.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
+$(eval $(call content_stamp,cts,flow/cts.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
+$(eval $(call content_stamp,grt,flow/global_route.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
+$(eval $(call content_stamp,route,flow/route.tcl flow/reduced_route.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
+$(eval $(call content_stamp,final,flow/final.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
+$(eval $(call content_stamp,views,flow/views.tcl scripts/liberty_corner.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
+$(eval $(call content_stamp,gds,flow/gds.py,,$(REDUCED_STAMPS)))
+
 .PHONY: reduced reduced-views reduced-check reduced-signoff reduced-clean
 
 reduced: $(REDUCED_DIR)/final.def $(REDUCED_DIR)/final.gds reduced-views
 
 # Outline: strip, rows, tracks and east pins, on the base's final database
-$(REDUCED_DIR)/scan.odb: $(LAYOUT_DIR)/final.odb flow/reduced.tcl $(LAYOUT_COMMON)
+$(REDUCED_DIR)/scan.odb: $(LAYOUT_DIR)/final.odb $(REDUCED_STAMPS)/outline.sha256 $(LAYOUT_COMMON)
 	mkdir -p $(REDUCED_DIR)
 	cp -f $(LAYOUT_DIR)/scan_chains.txt $(REDUCED_DIR)/scan_chains.txt
 	$(REDUCED_ENV) $(PNR_RUN) -log $(REDUCED_DIR)/reduced.log flow/reduced.tcl
 
 # Power grid, placement, repair, clock trees and routing
-$(REDUCED_DIR)/pdn.odb: $(REDUCED_DIR)/scan.odb flow/pdn.tcl $(LAYOUT_COMMON)
+$(REDUCED_DIR)/pdn.odb: $(REDUCED_DIR)/scan.odb $(REDUCED_STAMPS)/pdn.sha256 $(LAYOUT_COMMON)
 	$(REDUCED_ENV) $(PNR_RUN) -log $(REDUCED_DIR)/pdn.log flow/pdn.tcl
 
-$(REDUCED_DIR)/placed.odb: $(REDUCED_DIR)/pdn.odb flow/place.tcl flow/reduced.mk $(LAYOUT_TIMING)
+$(REDUCED_DIR)/placed.odb: $(REDUCED_DIR)/pdn.odb $(REDUCED_STAMPS)/place.sha256 $(LAYOUT_TIMING)
 	$(REDUCED_ENV) $(PNR_RUN) -log $(REDUCED_DIR)/place.log flow/place.tcl
 
-$(REDUCED_DIR)/repaired.odb: $(REDUCED_DIR)/placed.odb flow/repair.tcl $(LAYOUT_TIMING)
+$(REDUCED_DIR)/repaired.odb: $(REDUCED_DIR)/placed.odb $(REDUCED_STAMPS)/repair.sha256 $(LAYOUT_TIMING)
 	$(REDUCED_ENV) $(PNR_RUN) -log $(REDUCED_DIR)/repair.log flow/repair.tcl
 
-$(REDUCED_DIR)/cts.odb: $(REDUCED_DIR)/repaired.odb flow/cts.tcl $(LAYOUT_TIMING)
+$(REDUCED_DIR)/cts.odb: $(REDUCED_DIR)/repaired.odb $(REDUCED_STAMPS)/cts.sha256 $(LAYOUT_TIMING)
 	$(REDUCED_ENV) $(PNR_RUN) -log $(REDUCED_DIR)/cts.log flow/cts.tcl
 
-$(REDUCED_DIR)/grt.odb: $(REDUCED_DIR)/cts.odb flow/global_route.tcl $(LAYOUT_TIMING)
+$(REDUCED_DIR)/grt.odb: $(REDUCED_DIR)/cts.odb $(REDUCED_STAMPS)/grt.sha256 $(LAYOUT_TIMING)
 	$(REDUCED_ENV) $(PNR_RUN) -log $(REDUCED_DIR)/grt.log flow/global_route.tcl
 
 # The routed design gets one more repair of slew and load on its extracted wires
-$(REDUCED_DIR)/routed.odb: $(REDUCED_DIR)/grt.odb flow/route.tcl flow/reduced_route.tcl $(LAYOUT_TIMING)
+$(REDUCED_DIR)/routed.odb: $(REDUCED_DIR)/grt.odb $(REDUCED_STAMPS)/route.sha256 $(LAYOUT_TIMING)
 	$(REDUCED_ENV) $(PNR_RUN) -log $(REDUCED_DIR)/route.log flow/route.tcl
 	$(REDUCED_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) \
 	    $(PNR_RUN) -log $(REDUCED_DIR)/route_repair.log flow/reduced_route.tcl
 
 $(REDUCED_DIR)/final.odb $(REDUCED_DIR)/final.def $(REDUCED_DIR)/final.v $(REDUCED_VIEW_DIR)/$(TOP).lef &: \
-    $(REDUCED_DIR)/routed.odb flow/final.tcl $(LAYOUT_COMMON)
+    $(REDUCED_DIR)/routed.odb $(REDUCED_STAMPS)/final.sha256 $(LAYOUT_COMMON)
 	$(REDUCED_ENV) $(PNR_RUN) -log $(REDUCED_DIR)/final.log flow/final.tcl
 
 # Timing views at each corner, from the same view SDC as the base
@@ -59,14 +73,14 @@ REDUCED_VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(REDUCED_VIEW_DIR)/$(TOP)
 
 reduced-views: $(REDUCED_VIEW_DIR)/$(TOP).lef $(REDUCED_VIEW_LIBS) $(REDUCED_VIEW_SPEFS)
 
-$(REDUCED_VIEW_DIR)/$(TOP)_%.lib $(REDUCED_VIEW_DIR)/$(TOP)_%.spef: $(REDUCED_DIR)/final.odb flow/views.tcl scripts/liberty_corner.tcl $(VIEW_SDC) $(LAYOUT_TIMING)
+$(REDUCED_VIEW_DIR)/$(TOP)_%.lib $(REDUCED_VIEW_DIR)/$(TOP)_%.spef: $(REDUCED_DIR)/final.odb $(REDUCED_STAMPS)/views.sha256 $(VIEW_SDC) $(LAYOUT_TIMING)
 	$(REDUCED_ENV) CORNER=$* CORNER_LIB_FILES="$(call VIEW_CELL_LIB,$*) $(SRAM_RUN_LIBS)" \
 	    RC_RULES=$(call VIEW_RC_RULES,$*) VIEW_SDC_FILE=$(VIEW_SDC) \
 	    $(PNR_RUN) -log $(REDUCED_DIR)/views_$*.log flow/views.tcl
 	tclsh scripts/liberty_corner.tcl $(REDUCED_VIEW_DIR)/model/$(TOP)_$*.lib $(call VIEW_CELL_LIB,$*) $* $(REDUCED_VIEW_DIR)/$(TOP)_$*.lib
 
 # GDS
-$(REDUCED_DIR)/final.gds: $(REDUCED_DIR)/final.def flow/gds.py $(SRAM_RUN_LEFS)
+$(REDUCED_DIR)/final.gds: $(REDUCED_DIR)/final.def $(REDUCED_STAMPS)/gds.sha256 $(SRAM_RUN_LEFS)
 	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ -rd top=$(TOP) \
 	    -rd technology=$(PLATFORM_DIR)/sky130hd.lyt \
 	    -rd lef_files="$(abspath $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_RUN_LEFS))" \
@@ -74,7 +88,7 @@ $(REDUCED_DIR)/final.gds: $(REDUCED_DIR)/final.def flow/gds.py $(SRAM_RUN_LEFS)
 	    2>&1 | tee $(REDUCED_DIR)/gds.log
 
 # Floorplan check of the reduced outline, on the placed and on the final design
-reduced-check: $(REDUCED_DIR)/placed.odb $(REDUCED_DIR)/final.def scripts/check_floorplan.tcl
+reduced-check: $(REDUCED_DIR)/placed.odb $(REDUCED_DIR)/final.def $(STAMPS)/floorplan_check.sha256
 	$(REDUCED_ENV) OUTLINE=reduced DEF_FILE=$(REDUCED_DIR)/placed.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 	$(REDUCED_ENV) OUTLINE=reduced DEF_FILE=$(REDUCED_DIR)/final.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
