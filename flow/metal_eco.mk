@@ -35,17 +35,24 @@ metal-synth: metal-sources
 
 # Final stages of a revision that is made from another's routed database: fill, the netlist and
 # abstract, the timing views of each corner, and the GDS
+# The stamp names begin with rev_ so that they do not meet those of a synthesis in the same folder.
 define finish_revision
-$(1)/final.odb $(1)/final.def $(1)/final.v $(1)/views/$(TOP).lef &: $(1)/routed.odb flow/final.tcl $$(LAYOUT_COMMON)
+$(call content_stamp,rev_final,flow/final.tcl $(LAYOUT_SCRIPTS),,$(1)/stamps)
+
+$(call content_stamp,rev_views,flow/views.tcl scripts/liberty_corner.tcl $(LAYOUT_SCRIPTS),,$(1)/stamps)
+
+$(call content_stamp,rev_gds,flow/gds.py,,$(1)/stamps)
+
+$(1)/final.odb $(1)/final.def $(1)/final.v $(1)/views/$(TOP).lef &: $(1)/routed.odb $(1)/stamps/rev_final.sha256 $$(LAYOUT_COMMON)
 	$$(LAYOUT_ENV) RESULTS=$(1) $$(PNR_RUN) -log $(1)/final.log flow/final.tcl
 
-$(1)/views/$(TOP)_%.lib $(1)/views/$(TOP)_%.spef: $(1)/final.odb flow/views.tcl scripts/liberty_corner.tcl $$(VIEW_SDC) $$(LAYOUT_TIMING)
+$(1)/views/$(TOP)_%.lib $(1)/views/$(TOP)_%.spef: $(1)/final.odb $(1)/stamps/rev_views.sha256 $$(VIEW_SDC) $$(LAYOUT_TIMING)
 	$$(LAYOUT_ENV) RESULTS=$(1) CORNER=$$* CORNER_LIB_FILES="$$(call VIEW_CELL_LIB,$$*) $$(SRAM_RUN_LIBS)" \
 	    RC_RULES=$$(call VIEW_RC_RULES,$$*) VIEW_SDC_FILE=$$(VIEW_SDC) \
 	    $$(PNR_RUN) -log $(1)/views_$$*.log flow/views.tcl
 	tclsh scripts/liberty_corner.tcl $(1)/views/model/$(TOP)_$$*.lib $$(call VIEW_CELL_LIB,$$*) $$* $(1)/views/$(TOP)_$$*.lib
 
-$(1)/final.gds: $(1)/final.def flow/gds.py $$(SRAM_RUN_LEFS)
+$(1)/final.gds: $(1)/final.def $(1)/stamps/rev_gds.sha256 $$(SRAM_RUN_LEFS)
 	$$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$$< -rd gds_file=$$@ -rd top=$(TOP) \
 	    -rd technology=$$(PLATFORM_DIR)/sky130hd.lyt \
 	    -rd lef_files="$$(abspath $$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $$(SRAM_RUN_LEFS))" \
@@ -59,9 +66,12 @@ SPARE = $(TOP)_spare
 REDUCED_SPARE = $(TOP)_reduced_spare
 SPARE_DIR = build/$(SPARE)
 SPARE_REDUCED_DIR = build/$(REDUCED_SPARE)
+SPARE_TOP_LAYER = met4
 
 define spare_revision
-$(1)/routed.odb: $(2)/routed.odb flow/spares.tcl flow/hold_route.tcl flow/eco_finish.tcl flow/eco_timing.tcl $$(LAYOUT_TIMING)
+$(call content_stamp,spare_routed,flow/spares.tcl flow/hold_route.tcl flow/eco_finish.tcl flow/eco_timing.tcl $(LAYOUT_SCRIPTS),$(SPARE_TOP_LAYER),$(1)/stamps)
+
+$(1)/routed.odb: $(2)/routed.odb $(1)/stamps/spare_routed.sha256 $$(LAYOUT_TIMING)
 	mkdir -p $(1)
 	cp -f $(2)/scan_chains.txt $(2)/power_sources.toml $(1)/
 	$$(LAYOUT_ENV) RESULTS=$(1) START_DB=$(2)/routed.odb $$(PNR_RUN) -log $(1)/spares.log flow/spares.tcl
@@ -71,7 +81,6 @@ $(1)/routed.odb: $(2)/routed.odb flow/spares.tcl flow/hold_route.tcl flow/eco_fi
 	    RC_RULES_SLOW=$$(call VIEW_RC_RULES,ss_100C_1v60) RC_RULES_FAST=$$(call VIEW_RC_RULES,ff_n40C_1v95) \
 	    $$(PNR_RUN) -log $(1)/spare_finish.log flow/eco_finish.tcl
 endef
-SPARE_TOP_LAYER = met4
 
 $(eval $(call spare_revision,$(SPARE_DIR),$(ECO_DIR)))
 $(eval $(call spare_revision,$(SPARE_REDUCED_DIR),$(ECO_REDUCED_DIR)))
@@ -86,7 +95,9 @@ METAL_TOP_LAYER = met4
 METAL_HELD_LAYERS = via4 met5
 
 define metal_revision
-$(1)/routed.odb: $(METAL_SYNTH) $(2)/routed.odb flow/metal_eco.tcl flow/hold_route.tcl flow/eco_finish.tcl flow/eco_timing.tcl $$(LAYOUT_TIMING)
+$(call content_stamp,metal_routed,flow/metal_eco.tcl flow/hold_route.tcl flow/eco_finish.tcl flow/eco_timing.tcl $(LAYOUT_SCRIPTS),$(METAL_TOP_LAYER) $(METAL_HELD_LAYERS) $(ECO_REGISTERS),$(1)/stamps)
+
+$(1)/routed.odb: $(METAL_SYNTH) $(2)/routed.odb $(1)/stamps/metal_routed.sha256 $$(LAYOUT_TIMING)
 	mkdir -p $(1)
 	cp -f $(2)/scan_chains.txt $(2)/power_sources.toml $(1)/
 	$$(LAYOUT_ENV) RESULTS=$(1) START_DB=$(2)/routed.odb $$(PNR_RUN) -log $(1)/metal_eco.log flow/metal_eco.tcl
@@ -130,7 +141,7 @@ release_checks = CHECK_DIR=$(1)/checks CHECK_NETLIST=$(1)/final.v RTL="$(2)" CHE
 .PHONY: metal-check metal-signoff metal-release
 
 # Floorplan, scan and spare rules on the four layouts
-metal-check: $(METAL_FINAL) scripts/check_floorplan.tcl
+metal-check: $(METAL_FINAL)
 	status=0; \
 	for dir in $(SPARE_DIR) $(METAL_DIR); do \
 	    $(LAYOUT_ENV) DEF_FILE=$$dir/final.def SPARE_REACH_UM=$(SPARE_REACH_UM) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \

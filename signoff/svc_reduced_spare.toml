@@ -17,13 +17,13 @@ keep = ["logic", "pins", "pin_order", "outline", "placement"]
 except = ["spare_*"]
 reason = "the spare cells and their tie cells (named spare_CLUSTER_*) are added by flow/spares.tcl, with every input tied low and every output open, so they add cells but no logic"
 
-# targets on the frozen figures, from the spare plan (runs/spares.rst): the plan's 470 spare cells
-# and 31 tie cells are added and nothing else; the nets rerouted are the 31 tie nets and at most
-# one net of the start for each of the 1,129 spare inputs whose pin access a wire crosses. No cell
-# of the start is removed, moved or resized.
+# targets on the frozen figures, from the spare plan (runs/spares.rst): the plan's 374 spare cells
+# and 24 tie cells are added and nothing else. The nets rerouted are the 24 tie nets and at most
+# one net of the start for each spare input whose access a wire crosses, 910 pins to reach in
+# all. No cell of the start is removed, moved or resized.
 [[goal]]
 figure = "cells_added"
-max = 501
+max = 398
 
 [[goal]]
 figure = "cells_removed"
@@ -31,7 +31,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1160
+max = 910
 
 [[goal]]
 figure = "cells_moved"
