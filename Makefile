@@ -123,6 +123,7 @@ LAYOUT_SDC = $(SDC_FUNC)
 -include flow/layout.mk
 include scripts/checks.mk
 include scripts/eco_checks.mk
+include scripts/refusal_checks.mk
 include flow/reduced.mk
 PLACED_DEF ?= $(BUILD)/placed.def
 PLACED_NETLIST ?= $(BUILD)/placed.v
