@@ -142,7 +142,7 @@ diff -ruN a/tb/svc_tb_tests.svh b/tb/svc_tb_tests.svh
      end
      stimulus.rest();
      drain_points();
-@@ -1285,6 +1289,317 @@
+@@ -1285,6 +1289,320 @@
      note($sformatf("refused starts: %0d", refusals));
    endtask
  
@@ -231,7 +231,7 @@ diff -ruN a/tb/svc_tb_tests.svh b/tb/svc_tb_tests.svh
 +  endtask
 +
 +  task automatic test_refuse_ratio();
-+    logic [31:0] unusable [7];
++    logic [31:0] unusable [8];
 +    logic [31:0] value;
 +    longint start_sample;
 +    longint steps [$];
@@ -240,7 +240,8 @@ diff -ruN a/tb/svc_tb_tests.svh b/tb/svc_tb_tests.svh
 +    int id;
 +    int start_id;
 +    int read_id;
-+    unusable = '{32'h0000_0000, 32'h0000_0FFF, 32'h0000_4001, 32'h0000_FFFF, 32'h0000_8000, 32'hFFFF_0FFF, 32'h0001_4001};
++    unusable = '{32'h0000_0000, 32'h0000_0FFF, 32'h0000_4001, 32'h0000_FFFF, 32'h0000_8000, 32'h0000_C000, 32'hFFFF_0FFF,
++                 32'h0001_4001};
 +    bring_up();
 +    load_coefficients(0);
 +    configure(32'h2000, 16384, 3, 32'h0000, 32'h0000);
@@ -260,8 +261,10 @@ diff -ruN a/tb/svc_tb_tests.svh b/tb/svc_tb_tests.svh
 +    expect_status(4'b0000, 4'b1100, "after sweep_start following the refused starts");
 +    stimulus.rest();
 +
-+    // a refused start, then at once a start at the lower bound written just before it
-+    id = post(1, ADDR_RATIO, 32'h0FFF);
++    // a refused start behind a request that took 0xC000 along, then at once a start at the lower
++    // bound written just before it
++    id = post(1, ADDR_RATIO, 32'hC000);
++    id = post(0, ADDR_STATUS, 0);
 +    start_id = post(1, ADDR_CTRL, 32'h1);
 +    id = post(1, ADDR_RATIO, 32'h1000);
 +    id = post(1, ADDR_CTRL, 32'h1);
@@ -365,7 +368,7 @@ diff -ruN a/tb/svc_tb_tests.svh b/tb/svc_tb_tests.svh
 +    // refused starts behind each kind of transfer that needs the hand-over, after 0 to 3 idle cycles
 +    refusal_extra_most = 0;
 +    for (int trial = 0; trial < 20; trial++) begin
-+      id = post(1, ADDR_RATIO, unusable[trial % 7]);
++      id = post(1, ADDR_RATIO, unusable[trial % 8]);
 +      case (trial % 5)
 +        0: id = post(0, ADDR_STATUS, 0);
 +        1: id = post(0, ADDR_POINTS, 0);
@@ -460,7 +463,7 @@ diff -ruN a/tb/svc_tb_tests.svh b/tb/svc_tb_tests.svh
    // random settings, motion and traffic
  
    bit traffic_on;
-@@ -1409,6 +1724,7 @@
+@@ -1409,6 +1727,7 @@
        "resets": test_resets();
        "random": test_random();
        "refuse": test_refuse();
