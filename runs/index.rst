@@ -145,6 +145,15 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - 553 base, 773 reduced
      - 0 sign-off (2 router markers on the notch pins in each)
      - 439,981 / 435,983 / 440,369 / 436,447
+   * - :doc:`ratio_bench`
+     - 3f7c1a7
+     - bench only: the release 1.2 refusal test on its RTL (pass), on release 1.1's RTL and netlists (fail)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
 
 Sign-off's main figures of the last whole run are kept in ``signoff.csv``, which
 ``signoff run --record`` writes.
