@@ -147,7 +147,7 @@ the sample domain answers, typically 6 to 9 ``fabric_clk`` cycles.
      - ``POINTS``
      - read sample, write fabric
      - 0
-     - points given on ``trace_`` since the last write of ``CTRL.ENABLE`` = 1, 32 bits, wrapping
+     - points given on ``trace_`` since the last write of ``CTRL.ENABLE`` = 1 that was answered OKAY, 32 bits, wrapping
        from 0xFFFFFFFF to 0. A write is answered OKAY with no wait state and changes nothing.
    * - 0x00C
      - ``RATIO``
@@ -192,7 +192,8 @@ the sample domain answers, typically 6 to 9 ``fabric_clk`` cycles.
      - none
      - the coefficient word that ``COEF_ADDR`` selects
 
-``RATIO``, ``GRID_STEP``, ``LEAD`` and the skews take effect only at the next write to ``CTRL``.
+``RATIO``, ``GRID_STEP``, ``LEAD`` and the skews take effect only at the next write to ``CTRL``
+that is answered OKAY.
 A write to ``CTRL`` carries the values that the registers hold at its data phase, including one
 written by the transfer just before.
 
@@ -356,9 +357,10 @@ in which starts they refuse.
    :widths: 34 22 22 22
 
    * - write of ``CTRL`` with ``ENABLE`` = 1
-     - release 1.0 (base and reduced revisions)
-     - release 1.1 (ECO and spare-cell revisions)
-     - release 1.2 (metal-only ECO revisions)
+     - release 1.0: ``svc``, ``svc_reduced``
+     - release 1.1: ``svc_eco``, ``svc_reduced_eco``, and ``svc_spare``, ``svc_reduced_spare``
+       with spare cells added
+     - release 1.2: ``svc_metal``, ``svc_reduced_metal``
    * - ``GRID_STEP`` = 0
      - taken
      - refused
@@ -440,7 +442,8 @@ When points are given
 
 A sweep starts at the first ``sweep_start`` whose aligned sample is taken after the write of
 ``CTRL.ENABLE`` = 1 has completed (for one taken during the write, see `Where requests meet`_),
-and ends at the next ``sweep_start``, at a write to ``CTRL`` or at a sample reset. A crossing of a sweep gives a point on ``trace_`` when all of these hold:
+and ends at the next ``sweep_start``, at a write to ``CTRL`` that is answered OKAY or at a sample
+reset. A crossing of a sweep gives a point on ``trace_`` when all of these hold:
 
 - the corrector is running;
 - the aligned samples n - LEAD - TAPS + 1 to n - LEAD, which the taps use, were all taken after the
@@ -526,7 +529,7 @@ Where requests meet
    * - two AHB requests to the sample domain
      - Served in bus order, one at a time.
    * - write to a setting register while running
-     - Stored at once, used at the next write to ``CTRL``.
+     - Stored at once, used at the next write to ``CTRL`` that is answered OKAY.
    * - ``STATUS`` clear and a new event in one cycle
      - The flag stays set.
    * - ``POINTS`` read and a point in one cycle

@@ -246,8 +246,8 @@ acknowledge through a synchroniser, ends the AHB transfer with that answer, and 
 request. A new request starts only once the fabric side sees the acknowledge low again.
 
 The held command, address and data have no reset and change only when a request starts, or, in
-the ECO revisions, when a start at a zero grid pitch is refused, so they stay unchanged for as
-long as the sample side may take them. A fabric reset withdraws
+releases 1.1 and 1.2, when a start is refused, so they stay unchanged for as long as the sample
+side may take them. A fabric reset withdraws
 only the request, and the fabric-side acknowledge synchroniser resets to busy. The first request
 after a fabric reset therefore waits until the sample side has ended the withdrawn one.
 
@@ -504,6 +504,98 @@ It keeps the frozen netlist, leaves every pin that is not on the east edge exact
 and keeps the order of the east pins. With 7% less free area it runs at 47.3% utilization and
 meets every target of the base. It has its own sign-off configuration with the same limits and
 a ``[frozen]`` table.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 each ECO revision carries spare cells in its base layers, so that a fix found
+after the base layers are made needs new metal masks only. The spare-cell revisions
+(``svc_spare`` and ``svc_reduced_spare``) keep release 1.1's function, and the metal-only ECO
+revisions made from them (``svc_metal`` and ``svc_reduced_metal``) are release 1.2. The spares are unused gates and
+flip-flops in clusters, each cluster with its own tie cell. Every spare input is tied to the tie
+cell's low output and every output is open. A spare flip-flop has its clock, data and reset pins
+tied low, so it holds 0, joins no scan chain and takes no clock tree. The clusters go into free
+sites of the routed ECO database, and no cell of release 1.1 moves (``flow/spares.tcl``).
+
+A late fix in this block is most often an inversion, a gating term, a select or a retimed bit, and
+in the AHB slave and the settings hand-over a compare of a register field. In the axis logic it is
+an adder's or a select's bit. Three recipes follow from that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - recipe
+     - cells
+     - count
+   * - general
+     - 2 inv_2, 2 buf_2, nand2_2, nor2_2, nand3_1, nor3_1, a21oi_2, o21ai_2, mux2_2, xor2_1,
+       and4_2, dfrtp_1
+     - 14
+   * - compare
+     - 2 inv_2, 2 buf_2, 2 nand2_2, 2 nor2_2, 8 or4_1, 2 nor4_2, nand4_2, a21oi_2, o21ai_2,
+       2 xnor2_1, mux2_2, dfrtp_1
+     - 25
+   * - datapath
+     - 2 inv_2, 2 buf_2, 2 nand2_1, 2 nor2_1, 2 xor2_1, 2 xnor2_1, maj3_1, 2 a21oi_1,
+       2 o21ai_1, 2 mux2_1, a22oi_1, 2 dfrtp_1
+     - 22
+
+The compare recipe holds the zero tests of two 16-bit fields (eight OR4s) and the gates to set a
+field against two bounds or a constant. Wide ORs have an output stage and wide NORs and NANDs come
+at twice the drive, because a NOR4 of the smallest size gives 0.84 ns of transition at the slow
+corner into 10 fF, above the 0.75 ns limit. An output that leaves its cluster comes from a cell
+with an output stage or of size 2 (an OR4, a buffer or an inverter), and a gate of size 1 drives
+such a leg through one of them.
+
+The general clusters sit on a grid whose pitch is half the delay macros' pitch (232.8 um). Its
+columns pass the mouths of the delay channels and one of its rows passes the east mouth of the
+coefficient channel, so the registers in the channels are served from the channels' ends. Every
+grid point that lies on a row outside the macros, their halos, the channels and the blockages at
+the channels' mouths takes a general cluster. This puts clusters in the middle strip, in the east
+column, in the south rows and in the rows above ``u_coef_hi``. Two compare clusters sit beside
+the AHB slave's and register file's registers and beside the hand-over's fabric side, and two
+datapath clusters beside the merge and unwrap registers and beside the grid registers. No spare
+lies in a channel between macros or in the notch.
+
+The reach of a cluster is 500 um of Manhattan distance, and every register of the block must lie
+within it of a spare cell. A fix reaches its cluster over met2 and met3 and comes back, and the
+reach is set by what such a leg costs at the slow corner. Taking the mean of the two layers
+(0.176 fF/um and 0.525 ohm/um), a leg of 500 um is 88 fF and 262 ohm. Driven by a spare buf_2
+with a 0.3 ns input transition into one gate pin, it gives 0.69 ns of transition, within the
+0.75 ns limit that about 540 um reaches. Its rising output is 0.48 ns later than into the pin
+alone and its falling output 0.30 ns later, and the wire's own RC delay adds 9 ps. A leg therefore
+costs 0.49 ns on the worse edge, 4.4% of the sample period and 2.4% of the fabric period, and a
+fix that goes out and back costs about 0.97 ns. Fabric paths and most sample paths have that in
+hand. A fix on the unwrap or grid
+loop takes its spares from the datapath cluster beside it. The farthest registers are those in
+the middle of the delay channels and at the west end of the coefficient channel, 470 um from a
+spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - revision
+     - clusters
+     - spare cells
+     - spare area
+     - farthest register
+   * - base (``svc_spare``)
+     - 33
+     - 500
+     - 4,043.9 um\ :sup:`2`
+     - 471.7 um
+   * - reduced (``svc_reduced_spare``)
+     - 24
+     - 374
+     - 3,030.4 um\ :sup:`2`
+     - 472.5 um
+
+The base has about 1.2% of its 42,723 placed cells as spares and the reduced revision about
+0.9%. The reduced revision has fewer because its narrower east column leaves out the grid's
+easternmost column. The spare area is reported apart from the function's cells, and the
+utilization targets of 44% and 47% apply to the function's cells alone.
 
 Power grid
 ----------
