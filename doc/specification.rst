@@ -567,10 +567,9 @@ with a 0.3 ns input transition into one gate pin, it gives 0.69 ns of transition
 alone and its falling output 0.30 ns later, and the wire's own RC delay adds 9 ps. A leg therefore
 costs 0.49 ns on the worse edge, 4.4% of the sample period and 2.4% of the fabric period, and a
 fix that goes out and back costs about 0.97 ns. How many sample paths have that in hand was not
-measured. A fix on the unwrap or grid
-loop takes its spares from the datapath cluster beside it. The farthest registers are those in
-the middle of the delay channels and at the west end of the coefficient channel, 470 um from a
-spare.
+measured. A fix on the unwrap or grid loop takes its spares from the datapath cluster beside it.
+The farthest registers are those in the middle of the delay channels and at the west end of the
+coefficient channel, about 470 um from a spare.
 
 .. list-table::
    :header-rows: 1
