@@ -64,7 +64,7 @@
       "+test=workload",
       "+test=skew",
       "+test=lead",
-      "+test=ratio",
+      "+test=ratio +then=refuse_ratio",
       "+test=turn",
       "+test=fraction",
       "+test=regs +then=refuse",
@@ -72,8 +72,7 @@
       "+test=fabric_reset",
       "+test=resets",
       "+test=random +seed=1 +fabric_ns=26",
-      "+test=random +seed=2 +test_mode",
-      "+test=refuse_ratio"
+      "+test=random +seed=2 +test_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -9,14 +9,17 @@ puts "metal-eco: start $::env(START_DB)"
 
 # Gate list of the change
 # The release 1.1 refusal is eco_cell_3, an AND of the start term (the write of CTRL with ENABLE
-# set, pins A and D and part of B) and the zero-pitch compare (parts of B and C). The new logic
-# compares RATIO with 0x1000 and 0x4000, gates the result with the same start term, and ORs it into
-# the refusal, whose loads it takes over. The start term's address compare is made again from the
-# slave's index registers, since the small gate that makes it in release 1.1 cannot drive the
-# wire to the cluster within the slew limit. Each line gives the gate, the spare's function, its
-# input pins with their nets, and its output net. A net is a new one named by the list, a pin of
-# the layout (CELL/PIN) whose net is taken, a register (REGISTER!) whose output is taken, or low,
-# which leaves the pin on the cluster's tie net.
+# set) and the zero-pitch compare, and it feeds three gates, eco_cell_0, eco_cell_20 and
+# eco_cell_8, each as one input of an OR. The new logic compares RATIO with 0x1000 and 0x4000,
+# gates the result with the same start term and ORs it into another input of each of the three
+# gates, so that the refusal's own net, which has wire on met4, keeps its pins. The start term's
+# address compare is made again from the slave's index registers, since the small gate that makes
+# it in release 1.1 cannot drive the wire to the cluster within the slew limit.
+#
+# Each line gives the gate, the spare's function, its input pins with their nets, and its output
+# net. A net is a new one named by the list, a pin of the layout (CELL/PIN) whose net is taken, a
+# register (REGISTER!) whose output is taken, or low, which leaves the pin on its cluster's tie
+# net.
 set gate_list {
   ratio_any_a    or4   {A u_regs.ratio[0]! B u_regs.ratio[1]! C u_regs.ratio[2]! D u_regs.ratio[3]!}    ratio_any_a
   ratio_any_b    or4   {A u_regs.ratio[4]! B u_regs.ratio[5]! C u_regs.ratio[6]! D u_regs.ratio[7]!}    ratio_any_b
@@ -28,13 +31,22 @@ set gate_list {
   ratio_outside  nand2 {A ratio_from_16 B ratio_to_64}                                                 ratio_outside
   start_ratio_n  nand2 {A eco_cell_3/A B ratio_outside}                                                start_ratio_n
   index_other    or4   {A u_ahb.phase_index[0]! B u_ahb.phase_index[1]! C u_ahb.phase_index[2]! D u_ahb.phase_index[3]!} index_other
-  refuse_ratio   nor4  {A eco_cell_14/A B index_other C eco_cell_26/C D start_ratio_n}                 refuse_ratio
-  refuse_n       nor2  {A eco_cell_3/X B refuse_ratio}                                                 refuse_n
-  refuse         inv   {A refuse_n}                                                                    refuse
+  refuse_ratio_a nor4  {A eco_cell_14/A B index_other C eco_cell_26/C D start_ratio_n}                 refuse_ratio_a
+  refuse_ratio   buf   {A refuse_ratio_a}                                                              refuse_ratio
+  into_cell_0    or4   {A eco_cell_0/C B refuse_ratio C low D low}                                      into_cell_0
+  into_cell_20_n nor2  {A eco_cell_20/A B refuse_ratio}                                                into_cell_20_n
+  into_cell_20   inv   {A into_cell_20_n}                                                              into_cell_20
+  into_cell_8_n  nor2  {A eco_cell_8/A2 B refuse_ratio}                                                into_cell_8_n
+  into_cell_8    inv   {A into_cell_8_n}                                                               into_cell_8
 }
-# The loads of the release 1.1 refusal move to the new one
-set takeover {eco_cell_3/X refuse}
-set cluster regs
+# Each of the three gates takes the new term at another input: nor3(ack, refused, e1) becomes
+# nor3(ack, refused, e1 | r), nor2(error, refused) becomes nor2(error | r, refused) and
+# o21ai(refused, e45, e15) becomes o21ai(refused, e45 | r, e15).
+set rewired {eco_cell_0/C into_cell_0 eco_cell_20/A into_cell_20 eco_cell_8/A2 into_cell_8}
+
+# The gates take spares from the compare clusters beside the AHB slave and the hand-over, each the
+# free spare of its function nearest the cells that drive its inputs
+set clusters {regs handover}
 
 # Record the pins of every net before the change
 proc net_pins {net} {
@@ -80,33 +92,68 @@ proc find_net {name} {
   return $net
 }
 
-# Take a free spare of a function from the cluster
+# Take the free spare of a function nearest a point, from the clusters of the change
 # A spare is free while its inputs are all on its cluster's tie net.
-set tie_net [$block findNet spare_${cluster}_low]
-if {$tie_net eq "NULL"} {
-  error "metal-eco: no tie net of cluster $cluster"
+proc tie_net {inst} {
+  regexp {^spare_(.+)_\d+$} [$inst getName] found cluster
+  return [$::block findNet spare_${cluster}_low]
 }
 set used {}
-proc take_spare {function} {
-  global block cluster tie_net used
-  foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+proc take_spare {function x y} {
+  global block clusters used
+  set best {}
+  foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match spare_${cluster}_* $name] || $name in $used
-        || ![regexp "__${function}_\\d+\$" [[$inst getMaster] getName]]} {
+    if {$name in $used || ![regexp "__${function}_\\d+\$" [[$inst getMaster] getName]]} {
       continue
     }
+    set member 0
+    foreach cluster $clusters {
+      if {[regexp "^spare_${cluster}_\\d+\$" $name]} {
+        set member 1
+      }
+    }
+    if {!$member} {
+      continue
+    }
+    set tie [tie_net $inst]
     set free 1
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne $tie_net} {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne $tie} {
         set free 0
       }
     }
-    if {$free} {
-      lappend used $name
-      return $inst
+    lassign [$inst getLocation] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$free && ($best eq {} || $distance < [lindex $best 0])} {
+      set best [list $distance $inst]
     }
   }
-  error "metal-eco: cluster $cluster has no free $function"
+  if {$best eq {}} {
+    error "metal-eco: clusters $clusters have no free $function"
+  }
+  set inst [lindex $best 1]
+  lappend used [$inst getName]
+  return $inst
+}
+
+# Mean place of the cells that drive a gate's inputs
+proc drivers_centre {nets} {
+  set xs {}
+  set ys {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "metal-eco: a gate has no driven input"
+  }
+  return [list [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
 # Find every net before any pin moves
@@ -114,25 +161,27 @@ set connections {}
 foreach {gate function inputs output} $gate_list {
   set pins {}
   foreach {pin name} $inputs {
-    lappend pins $pin [expr {$name eq "low" ? $tie_net : [find_net $name]}]
+    lappend pins $pin [expr {$name eq "low" ? "low" : [find_net $name]}]
   }
   lappend connections $gate $function $pins [find_net $output]
 }
-lassign $takeover from to
-set old_net [find_net $from]
-set new_net [find_net $to]
-set moved [lmap iterm [$old_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set moves {}
+foreach {pin name} $rewired {
+  lassign [split $pin /] cell pin_name
+  lappend moves [[$block findInst $cell] findITerm $pin_name] [find_net $name]
+}
 
 # Wire the spares
 set spares {}
 foreach {gate function pins output} $connections {
-  set inst [take_spare $function]
+  set inputs [lmap {pin net} $pins {expr {$net eq "low" ? [continue] : $net}}]
+  set inst [take_spare $function {*}[drivers_centre $inputs]]
   foreach {pin net} $pins {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
       error "metal-eco: [$inst getName] has no pin $pin"
     }
-    if {$net ne $tie_net} {
+    if {$net ne "low"} {
       $iterm disconnect
       $iterm connect $net
     }
@@ -150,17 +199,19 @@ foreach {gate function pins output} $connections {
   puts [format "metal-eco: %-14s %-6s on %-18s %s" $gate $function [$inst getName] [[$inst getMaster] getName]]
 }
 
-# Move the loads of the release 1.1 refusal to the new one
-foreach iterm $moved {
+# Move the three gates' inputs to the new terms
+foreach {iterm net} $moves {
+  set old_net [$iterm getNet]
   $iterm disconnect
-  $iterm connect $new_net
-  puts "metal-eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moves from [$old_net getName] to [$new_net getName]"
+  $iterm connect $net
+  puts "metal-eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moves from [$old_net getName] to [$net getName]"
 }
 if {[llength [$block getInsts]] != $start_cells} {
   error "metal-eco: the cell count changed"
 }
 
-# Take the wires off the nets whose pins changed
+# Take the wires off the nets that lost a pin
+# A net that only gains pins keeps its wire, which the router extends to the new pins.
 set rerouted {}
 foreach net [$block getNets] {
   set name [$net getName]
@@ -171,12 +222,21 @@ foreach net [$block getNets] {
     continue
   }
   lappend rerouted $name
-  if {[$net getWire] ne "NULL"} {
+  set lost [expr {![dict exists $start_pins $name]}]
+  if {!$lost} {
+    set pins [net_pins $net]
+    foreach pin [dict get $start_pins $name] {
+      if {$pin ni $pins} {
+        set lost 1
+      }
+    }
+  }
+  if {$lost && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 set rerouted [lsort -dictionary $rerouted]
-puts "metal-eco: [llength $spares] spares wired, [llength $moved] loads moved, [llength $rerouted] nets to route: $rerouted"
+puts "metal-eco: [llength $spares] spares wired, [expr {[llength $moves] / 2}] inputs moved, [llength $rerouted] nets to route: $rerouted"
 
 # Write the lists for the run record and the edited design
 set list [open $results/eco_changes.txt w]

@@ -8,7 +8,11 @@ the ``RATIO`` that it carries is below 0x1000 or above 0x4000, as it already doe
 patches. The model's ``refuses`` function takes the ratio's bounds, and the bench's messages name
 the value that was refused (``start at RATIO 0fff``), while a refusal for the pitch alone keeps the
 release 1.1 wording. ``eco/ratio_design.json`` is ``eco/design.json`` pointed at
-``build/metal_eco/src`` with a thirteenth run, ``+test=refuse_ratio``.
+``build/metal_eco/src``, with the new test run after the ratio run (``+test=ratio
++then=refuse_ratio``). It was first a thirteenth run of its own, which sign-off's ``design`` check
+refuses (``bench/runs: 13 runs (at most 12)``, in the first whole sign-off of ``svc_metal``), so it
+was joined to the ratio run, where it passes in the simulator in 1.6 s with its compile. The
+figures below were taken with the thirteen-run file.
 
 The new test checks every refused write's response exactly: one wait state and the two-cycle
 ERROR when the hand-over is free, and exactly its 2-cycle tail less the idle cycles behind a
