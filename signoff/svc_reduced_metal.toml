@@ -12,18 +12,19 @@ gds = "build/svc_reduced_metal/final.gds"
 
 # the spare-cell revision's final layout is the start. The change rewires spare cells, so every
 # base layer stays, and of the metal masks met5 and via4, which carry only the chip grid's straps.
-# The nets that the change reroutes had wire on met1 to met4 (runs/metal_eco.rst), so those masks
-# and their vias change.
+# RATIO bit 8 and the start term, which the change must tap, have wire on met4, and the router
+# either routes such a net anew or adds met4 wire to it, so met4 and every mask below it change
+# (runs/metal_eco.rst).
 [frozen]
 start = "build/svc_reduced_spare/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["via4", "met5"]
 
 # targets on the frozen figures, from the gate list of flow/metal_eco.tcl (runs/metal_eco.rst): no
-# cell added, removed, moved or resized; the nets rerouted are the list's 13 new nets, the 25 nets
-# of the start whose pins it changes (16 RATIO bits, 4 index bits, 4 nets of the start term and
-# the refusal, and the cluster's tie net), and at most one net of the start for each of the 55
-# spare pins that the router must reach.
+# cell added, removed, moved or resized. The nets rerouted are the list's 17 new nets, the 28 nets
+# of the start whose pins it changes (16 RATIO bits, 4 index bits, 3 nets of the start term, the
+# 3 nets that the moved inputs leave and the two clusters' tie nets), and at most one net of the
+# start for each of the 67 spare pins that the router must reach, 112 in all.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -42,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 93
+max = 112
 
 # targets of the reduced outline: its die, and 47% of the free area of the L for the function's
 # cells, with the spare cells' area taken off as in svc_reduced_spare.toml
