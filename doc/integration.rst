@@ -10,10 +10,12 @@ northwest corner takes the sweep-control block. S and the layout are derived in
 Deliverables
 ------------
 
-``make handoff`` writes each revision into a folder of its own, ``build/handoff/svc/`` and
-``build/handoff/svc_reduced/`` for release 1.0, and ``build/handoff/svc_eco/`` and
-``build/handoff/svc_reduced_eco/`` for their ECO revisions of release 1.1 (see
-`ECO revisions`_). The file names are the same in all four.
+``make handoff`` writes each revision into a folder of its own under ``build/handoff/``:
+``svc/`` and ``svc_reduced/`` for release 1.0, ``svc_eco/`` and ``svc_reduced_eco/`` for their ECO
+revisions of release 1.1 (see `ECO revisions`_), ``svc_spare/`` and ``svc_reduced_spare/`` for
+the ECO revisions with spare cells, and ``svc_metal/`` and ``svc_reduced_metal/`` for the
+metal-only ECO revisions of release 1.2 (see `Spare cells and the metal-only ECO`_). The file
+names are the same in all eight.
 
 .. list-table::
    :header-rows: 1
@@ -547,7 +549,7 @@ ECO revisions
 
 Release 1.1 adds one functional change to both outlines: a write of ``CTRL`` with ``ENABLE`` = 1
 while ``GRID_STEP`` holds 0 is answered with ERROR and changes nothing (:doc:`interface`, section
-Zero grid pitch). Every other answer, every port, pin, outline, clock tree and feed point is that
+Refused starts). Every other answer, every port, pin, outline, clock tree and feed point is that
 of release 1.0, so a chip that integrates release 1.0 takes the ECO revision in its place without
 any other change. The change lies in the fabric domain's control logic and its AHB responses.
 
@@ -557,4 +559,38 @@ and after, and the sign-off results are in the run record ``runs/eco.rst``. Take
 SPEF and SDCs of the ECO revision from its own folder, since the new cells and their wires sit on
 the AHB paths and on nets next to the clock trees. Port budgets and clock insertion delays of the
 release 1.0 tables above still hold within the sign-off's 2% record tolerance.
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+The spare-cell revisions, ``svc_spare`` and ``svc_reduced_spare``, are the ECO revisions of
+release 1.1 with clusters of unused gates and flip-flops in free sites of their base layers
+(:doc:`specification`, section Spare cells). Their function, ports, pins, outline, clock trees
+and feed points are those of release 1.1, and no cell of release 1.1 moved. They are the base
+layers that a chip of this block takes to tapeout, so that a later fix needs new metal masks only.
+
+Release 1.2, ``svc_metal`` and ``svc_reduced_metal``, is one such fix: a start with ``RATIO``
+outside 0x1000 to 0x4000 is refused as well (:doc:`interface`, section Refused starts). It
+rewires 17 spare cells of the two clusters beside the AHB slave and the hand-over and adds,
+removes, moves or resizes no cell, so every base layer is that of the spare-cell revision, and
+the same fill stands in the same sites. Against the spare-cell revision of its outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - masks
+     - state
+   * - every layer below li1 (wells, diffusion, poly, implants, licon)
+     - unchanged
+   * - li1, mcon, met1, via, met2, via2, met3, via3, met4
+     - changed: wire of the rewired nets and of the nets moved to reach the spares' pins
+   * - via4, met5
+     - unchanged: they carry only the supply straps
+
+met4 and via3 change because two nets that the change must tap, bit 8 of ``RATIO`` and the start
+term of the refusal, have wire on met4 in the spare-cell revision, and the router either routes
+such a net anew on the lower layers or adds wire to it on met4. Take every file of a release 1.2
+revision from its own folder. Its GDS shares the base layers with the spare-cell revision's, and
+its views, SPEF and SDCs follow its own wiring.
 

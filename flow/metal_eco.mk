@@ -92,7 +92,7 @@ $(foreach dir,$(SPARE_DIR) $(SPARE_REDUCED_DIR),$(eval $(call finish_revision,$(
 METAL_REDUCED = $(TOP)_reduced_metal
 METAL_REDUCED_DIR = build/$(METAL_REDUCED)
 METAL_TOP_LAYER = met4
-METAL_HELD_LAYERS = via4 met5
+METAL_HELD_LAYERS = via3 met4 via4 met5
 
 define metal_revision
 $(call content_stamp,metal_routed,flow/metal_eco.tcl flow/hold_route.tcl flow/eco_finish.tcl flow/eco_timing.tcl $(LAYOUT_SCRIPTS),$(METAL_TOP_LAYER) $(METAL_HELD_LAYERS) $(ECO_REGISTERS),$(1)/stamps)
@@ -138,7 +138,7 @@ METAL_REDUCED_CONFIG = signoff/$(METAL_REDUCED).toml
 release_checks = CHECK_DIR=$(1)/checks CHECK_NETLIST=$(1)/final.v RTL="$(2)" CHECK_CHAINS=$(1)/scan_chains.txt \
     CLOCK_DEF=$(1)/final.def CLOCK_SPEF=$(1)/views/$(TOP)_%.spef NOTCH_DEF=$(1)/final.def NOTCH_LEF=$(1)/views/$(TOP).lef
 
-.PHONY: metal-check metal-signoff metal-release
+.PHONY: metal-check metal-signoff metal-release spare-check-bad-inputs
 
 # Floorplan, scan and spare rules on the four layouts
 metal-check: $(METAL_FINAL)
@@ -151,12 +151,25 @@ metal-check: $(METAL_FINAL)
 	done; \
 	exit $$status
 
+# The spare rules on bad inputs: a spare input taken off its tie net, and a reach shorter than the
+# farthest register's distance
+SPARE_BAD_DIR = $(SPARE_DIR)/checks/bad
+spare_check = $(LAYOUT_ENV) DEF_FILE=$(1) SPARE_REACH_UM=$(2) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+spare-check-bad-inputs: $(SPARE_DIR)/final.def
+	@mkdir -p $(SPARE_BAD_DIR)
+	tclsh tests/untie_spare.tcl $(SPARE_DIR)/final.def $(SPARE_BAD_DIR)/untied.def
+	$(call expect_failure,spare_input_untied,tie cell spare_,$(call spare_check,$(SPARE_BAD_DIR)/untied.def,$(SPARE_REACH_UM)))
+	$(call expect_failure,spare_reach_short,FAIL  every register within 300 um,$(call spare_check,$(SPARE_DIR)/final.def,300))
+	@echo "spare-check-bad-inputs: pass, both bad inputs failed the floorplan check"
+
 metal-signoff: metal
 	status=0; \
 	for config in $(SPARE_CONFIG) $(SPARE_REDUCED_CONFIG) $(METAL_CONFIG) $(METAL_REDUCED_CONFIG); do \
 	    signoff run $$config --out build/signoff/$$(basename $$config .toml) || status=$$?; \
 	done; \
 	$(MAKE) metal-check || status=1; \
+	$(MAKE) spare-check-bad-inputs BAD_DIR=$(SPARE_BAD_DIR) || status=1; \
 	$(MAKE) points-wrap points-wrap-bad-input RTL="$(METAL_RTL)" POINTS_WRAP_DIR=$(METAL_DIR)/checks/points_wrap || status=1; \
 	$(MAKE) refusal-failures || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) $(call release_checks,$(SPARE_DIR),$(ECO_RTL)) || status=1;) \
