@@ -243,6 +243,74 @@ eight random runs of about 750 transfers without a zero pitch, which matched the
 response and every sample cycle of ``trace_``. Not worked: gate netlists, timing, scan and test
 mode.
 
+Review of release 1.2
+---------------------
+
+The refusal of a start with a ratio outside 16.0 to 64.0, its gate list on spare cells and the
+spare plan were worked through in the same way before release, against the interface, the
+specification, the patched RTL and the gate list of ``flow/metal_eco.tcl``. The gate list was
+evaluated for all 65,536 values of ``RATIO``, and the rewired cone for every combination of its
+control inputs, and matched the patched RTL in every case. Six faults were found in the
+documents, none in the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Running, in a sweep, ``POINTS`` = 100: a write of ``RATIO`` = 0x0800 and then ``CTRL`` = 1
+       gets ERROR. Four places of :doc:`interface` said that any write to ``CTRL`` ends the sweep,
+       restarts ``POINTS`` and loads the settings, which the refused write does not.
+     - medium
+     - Those places now say a write of ``CTRL`` that is answered OKAY. The fault stood in
+       release 1.1 for a zero pitch too.
+     - ``refuse_ratio`` (sweep, flags and ``POINTS`` unchanged)
+   * - F2
+     - A chip with ``svc_spare`` writes ``CTRL`` = 1 at ``RATIO`` = 0x0800. The specification put
+       the spare-cell revisions in release 1.2 and the interface in release 1.1. The netlist
+       takes the start.
+     - medium
+     - Both documents and the integration notes name each release's revisions; the spare-cell
+       revisions keep release 1.1's function.
+     - the spare-cell revisions' sign-off runs the release 1.1 bench
+   * - F3
+     - The reach's cost took a rising delay less a falling one (0.74 - 0.33 ns). Per edge a
+       500 um leg adds 0.48 ns rising and 0.30 ns falling, plus 9 ps of wire.
+     - medium
+     - :doc:`specification` gives 0.49 ns a leg on the worse edge, 4.4% of the sample period,
+       and 0.97 ns out and back.
+     - none needed
+   * - F4
+     - The datapath recipe was given as 23 cells, its list and ``flow/spares.tcl`` hold 22.
+     - low
+     - corrected to 22
+     - ``runs/spares.rst`` counts
+   * - F5
+     - The rule that an output leaving a cluster drives through a buffer is not kept by the gate
+       list: an OR4 and two size-2 inverters drive gates 46 to 161 um away.
+     - low
+     - The rule now allows a cell with an output stage or of size 2 to drive such a leg.
+     - sign-off's slew check on both revisions
+   * - F6
+     - The held registers take a refused start's command, data and settings, where the
+       specification named only the zero pitch's refusal.
+     - low
+     - The specification now says that they load on any refused start.
+     - none needed
+
+Found sound: the compare at 0x0FFF, 0x1000, 0x1001, 0x3FFF, 0x4000, 0x4001, 0x7FFF, 0x8000, 0xFFFF
+and every value with bit 14 set; the pins of release 1.1's cone that the list takes in both
+revisions; the spare counts, areas, shares, keep-outs and ties; the reach's wire figures; and
+the interface's rules for a stop with a bad ratio, a value written just before, a refused start
+after each reset and behind a transfer to a *sample* register. Not worked: simulation of gate
+netlists, timing of the new logic, DRC and LVS, scan and test mode, which sign-off and the
+project's checks cover.
+
 Mutants that no test catches
 ----------------------------
 
