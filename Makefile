@@ -177,7 +177,7 @@ signoff: $(LAYOUT_FINAL)
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) metal-signoff || status=1; \
 	$(MAKE) metal-release || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) -j3 handoff || status=1; \
 	exit $$status
 
 # Hand-off views of both revisions

@@ -66,16 +66,19 @@ SPARE = $(TOP)_spare
 REDUCED_SPARE = $(TOP)_reduced_spare
 SPARE_DIR = build/$(SPARE)
 SPARE_REDUCED_DIR = build/$(REDUCED_SPARE)
-SPARE_TOP_LAYER = met4
+# The tie nets, which every metal-only ECO routes again, and the nets freed for the spares' pins
+# stay below met4, and no net with wire on met4 is freed
+SPARE_TOP_LAYER = met3
+SPARE_HELD_LAYERS = via3 met4
 
 define spare_revision
-$(call content_stamp,spare_routed,flow/spares.tcl flow/hold_route.tcl flow/eco_finish.tcl flow/eco_timing.tcl $(LAYOUT_SCRIPTS),$(SPARE_TOP_LAYER),$(1)/stamps)
+$(call content_stamp,spare_routed,flow/spares.tcl flow/hold_route.tcl flow/eco_finish.tcl flow/eco_timing.tcl $(LAYOUT_SCRIPTS),$(SPARE_TOP_LAYER) $(SPARE_HELD_LAYERS),$(1)/stamps)
 
 $(1)/routed.odb: $(2)/routed.odb $(1)/stamps/spare_routed.sha256 $$(LAYOUT_TIMING)
 	mkdir -p $(1)
 	cp -f $(2)/scan_chains.txt $(2)/power_sources.toml $(1)/
 	$$(LAYOUT_ENV) RESULTS=$(1) START_DB=$(2)/routed.odb $$(PNR_RUN) -log $(1)/spares.log flow/spares.tcl
-	$$(LAYOUT_ENV) RESULTS=$(1) RELEASE_LAYERS="li1 met1" HELD_LAYERS= TOP_LAYER=$$(SPARE_TOP_LAYER) ROUTER_CELLS=1 \
+	$$(LAYOUT_ENV) RESULTS=$(1) RELEASE_LAYERS="li1 met1" HELD_LAYERS="$$(SPARE_HELD_LAYERS)" TOP_LAYER=$$(SPARE_TOP_LAYER) ROUTER_CELLS=1 \
 	    $$(PNR_RUN) -log $(1)/spare_route.log flow/hold_route.tcl
 	$$(LAYOUT_ENV) RESULTS=$(1) ECO_REGISTERS= \
 	    RC_RULES_SLOW=$$(call VIEW_RC_RULES,ss_100C_1v60) RC_RULES_FAST=$$(call VIEW_RC_RULES,ff_n40C_1v95) \
@@ -163,11 +166,25 @@ spare-check-bad-inputs: $(SPARE_DIR)/final.def
 	$(call expect_failure,spare_reach_short,FAIL  every register within 300 um,$(call spare_check,$(SPARE_DIR)/final.def,300))
 	@echo "spare-check-bad-inputs: pass, both bad inputs failed the floorplan check"
 
+# Two sign-off runs go side by side, each with its output in a log that is shown when both end
+define signoff_pair
+for config in $(1) $(2); do \
+    name=$$(basename $$config .toml)$(3); \
+    mkdir -p build/signoff; \
+    signoff run $$config $(4) --out build/signoff/$$name > build/signoff/$$name.log 2>&1 & \
+    eval pid_$$(echo $$name | tr -c 'a-z0-9\n' _)=$$!; \
+done; \
+for config in $(1) $(2); do \
+    name=$$(basename $$config .toml)$(3); \
+    eval wait \$$pid_$$(echo $$name | tr -c 'a-z0-9\n' _) || status=1; \
+    cat build/signoff/$$name.log; \
+done;
+endef
+
 metal-signoff: metal
 	status=0; \
-	for config in $(SPARE_CONFIG) $(SPARE_REDUCED_CONFIG) $(METAL_CONFIG) $(METAL_REDUCED_CONFIG); do \
-	    signoff run $$config --out build/signoff/$$(basename $$config .toml) || status=$$?; \
-	done; \
+	$(call signoff_pair,$(SPARE_CONFIG),$(SPARE_REDUCED_CONFIG),,) \
+	$(call signoff_pair,$(METAL_CONFIG),$(METAL_REDUCED_CONFIG),,) \
 	$(MAKE) metal-check || status=1; \
 	$(MAKE) spare-check-bad-inputs BAD_DIR=$(SPARE_BAD_DIR) || status=1; \
 	$(MAKE) points-wrap points-wrap-bad-input RTL="$(METAL_RTL)" POINTS_WRAP_DIR=$(METAL_DIR)/checks/points_wrap || status=1; \
@@ -181,9 +198,8 @@ metal-signoff: metal
 # Release bars of the four revisions
 metal-release: metal
 	status=0; \
-	for config in $(SPARE_CONFIG) $(SPARE_REDUCED_CONFIG) $(METAL_CONFIG) $(METAL_REDUCED_CONFIG); do \
-	    signoff run $$config --release --out build/signoff/$$(basename $$config .toml)-release || status=$$?; \
-	done; \
+	$(call signoff_pair,$(SPARE_CONFIG),$(SPARE_REDUCED_CONFIG),-release,--release) \
+	$(call signoff_pair,$(METAL_CONFIG),$(METAL_REDUCED_CONFIG),-release,--release) \
 	exit $$status
 
 # Hand-off of the four revisions beside those of releases 1.0 and 1.1
