@@ -66,10 +66,11 @@ SPARE = $(TOP)_spare
 REDUCED_SPARE = $(TOP)_reduced_spare
 SPARE_DIR = build/$(SPARE)
 SPARE_REDUCED_DIR = build/$(REDUCED_SPARE)
-# The tie nets, which every metal-only ECO routes again, and the nets freed for the spares' pins
-# stay below met4, and no net with wire on met4 is freed
-SPARE_TOP_LAYER = met3
-SPARE_HELD_LAYERS = via3 met4
+# Routing of the tie nets and the nets freed for the spares' pins
+# Keeping them below met4, with no net freed that has wire on met4, left setup misses of up to
+# 0.13 ns in the reduced revision and a slew miss in its metal-only ECO (runs/spares.rst).
+SPARE_TOP_LAYER = met4
+SPARE_HELD_LAYERS =
 
 define spare_revision
 $(call content_stamp,spare_routed,flow/spares.tcl flow/hold_route.tcl flow/eco_finish.tcl flow/eco_timing.tcl $(LAYOUT_SCRIPTS),$(SPARE_TOP_LAYER) $(SPARE_HELD_LAYERS),$(1)/stamps)

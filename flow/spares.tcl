@@ -99,41 +99,22 @@ foreach inst [$block getInsts] {
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 set wired 0
-set access_gap [dbu 0.5]
-# A net with wire on met4 is never routed again for a spare, so that met4 and via3 stay as release
-# 1.1 has them, and the sites under its li1 and met1 wire, with room for pin access, are left out.
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set upper 0
-  set boxes {}
   $shapes begin $wire
   while {[$shapes next $shape]} {
     if {[$shape isVia]} {
       set layer [[[$shape getTechVia] getBottomLayer] getName]
-      if {[[[$shape getTechVia] getTopLayer] getName] eq "met4"} {
-        set upper 1
-      }
     } else {
       set layer [[$shape getTechLayer] getName]
-      if {$layer eq "met4"} {
-        set upper 1
-      }
     }
     if {$layer in {li1 met1 met2}} {
-      lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $layer]
+      take [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $layer
+      incr wired
     }
-  }
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1 layer
-    if {$upper && $layer ne "met2"} {
-      take [expr {$x0 - $access_gap}] $y0 [expr {$x1 + $access_gap}] $y1
-    } else {
-      take $x0 $y0 $x1 $y1 $layer
-    }
-    incr wired
   }
 }
 puts "spares: $wired wire shapes on li1, met1 and met2 over the rows"
