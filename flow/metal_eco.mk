@@ -167,12 +167,15 @@ spare-check-bad-inputs: $(SPARE_DIR)/final.def
 	$(call expect_failure,spare_reach_short,FAIL  every register within 300 um,$(call spare_check,$(SPARE_DIR)/final.def,300))
 	@echo "spare-check-bad-inputs: pass, both bad inputs failed the floorplan check"
 
-# Two sign-off runs go side by side, each with its output in a log that is shown when both end
+# Two sign-off runs go side by side, each with its output in a log that is shown when both end.
+# Each takes half the cores, since four whole runs side by side used up the 47 GB of memory.
+SIGNOFF_PAIR_CORES = 7
+
 define signoff_pair
 for config in $(1) $(2); do \
     name=$$(basename $$config .toml)$(3); \
     mkdir -p build/signoff; \
-    signoff run $$config $(4) --out build/signoff/$$name > build/signoff/$$name.log 2>&1 & \
+    signoff run $$config $(4) -j $(SIGNOFF_PAIR_CORES) --out build/signoff/$$name > build/signoff/$$name.log 2>&1 & \
     eval pid_$$(echo $$name | tr -c 'a-z0-9\n' _)=$$!; \
 done; \
 for config in $(1) $(2); do \
@@ -190,10 +193,10 @@ metal-signoff: metal
 	$(MAKE) spare-check-bad-inputs BAD_DIR=$(SPARE_BAD_DIR) || status=1; \
 	$(MAKE) points-wrap points-wrap-bad-input RTL="$(METAL_RTL)" POINTS_WRAP_DIR=$(METAL_DIR)/checks/points_wrap || status=1; \
 	$(MAKE) refusal-failures || status=1; \
-	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) $(call release_checks,$(SPARE_DIR),$(ECO_RTL)) || status=1;) \
-	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) $(call release_checks,$(SPARE_REDUCED_DIR),$(ECO_RTL)) || status=1;) \
-	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) $(call release_checks,$(METAL_DIR),$(METAL_RTL)) || status=1;) \
-	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) $(call release_checks,$(METAL_REDUCED_DIR),$(METAL_RTL)) || status=1;) \
+	$(if $(SIGNOFF_CHECKS),$(MAKE) -j4 $(SIGNOFF_CHECKS) $(call release_checks,$(SPARE_DIR),$(ECO_RTL)) || status=1;) \
+	$(if $(SIGNOFF_CHECKS),$(MAKE) -j4 $(SIGNOFF_CHECKS) $(call release_checks,$(SPARE_REDUCED_DIR),$(ECO_RTL)) || status=1;) \
+	$(if $(SIGNOFF_CHECKS),$(MAKE) -j4 $(SIGNOFF_CHECKS) $(call release_checks,$(METAL_DIR),$(METAL_RTL)) || status=1;) \
+	$(if $(SIGNOFF_CHECKS),$(MAKE) -j4 $(SIGNOFF_CHECKS) $(call release_checks,$(METAL_REDUCED_DIR),$(METAL_RTL)) || status=1;) \
 	exit $$status
 
 # Release bars of the four revisions
