@@ -103,11 +103,18 @@ set latencies [dict create]
 set unclocked {}
 set wide_nets {}
 set fanout_of [dict create]
+set tied 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
   set group [expr {[$master isBlock] ? "macros" : "registers"}]
   set clocks [get_property $pin clocks]
   if {[llength $clocks] == 0} {
+    # A spare flip-flop's clock pin is tied to its cluster's tie cell, so it takes no clock
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] == 1 && [get_property [get_cells -of_objects $drivers] ref_name] eq "sky130_fd_sc_hd__conb_1"} {
+      incr tied
+      continue
+    }
     if {$group eq "registers"} {
       lappend unclocked [get_full_name $pin]
     }
@@ -136,6 +143,9 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 # Refuse a design whose tree is missing or incomplete
 if {[llength $wide_nets] > 0} {
   fail "the clock tree is not built: [llength $wide_nets] clock nets drive more than $fanout_limit pins, such as [lindex $wide_nets 0]"
+}
+if {$tied > 0} {
+  puts "clock-report: $mode $corner: $tied register clock pins tied to a tie cell (spare flip-flops) left out"
 }
 if {[llength $unclocked] > 0} {
   fail "[llength $unclocked] register clock pins have no clock arrival, such as [lindex $unclocked 0]"
