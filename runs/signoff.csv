@@ -27,6 +27,20 @@ svc_eco,setup_slack_ns,0.930339
 svc_eco,synth_cells,36273
 svc_eco,timed_endpoints,27301
 svc_eco,wire_length_um,1.81702e+06
+svc_metal,bench_points_per_kcycle,1000
+svc_metal,cell_area_um2,444536
+svc_metal,core_area_um2,3.48393e+06
+svc_metal,die_area_um2,3.50813e+06
+svc_metal,excepted_endpoints,496
+svc_metal,exceptions,10
+svc_metal,hold_slack_ns,0.10272
+svc_metal,max_delays_ns,11.111
+svc_metal,period_ns,11.111
+svc_metal,power_mw,110.478
+svc_metal,setup_slack_ns,0.929615
+svc_metal,synth_cells,37390
+svc_metal,timed_endpoints,27301
+svc_metal,wire_length_um,1.822e+06
 svc_reduced,bench_points_per_kcycle,1000
 svc_reduced,cell_area_um2,435983
 svc_reduced,core_area_um2,3.41441e+06
@@ -57,3 +71,47 @@ svc_reduced_eco,setup_slack_ns,0.08398
 svc_reduced_eco,synth_cells,36273
 svc_reduced_eco,timed_endpoints,27301
 svc_reduced_eco,wire_length_um,1.91282e+06
+svc_reduced_metal,bench_points_per_kcycle,1000
+svc_reduced_metal,cell_area_um2,439568
+svc_reduced_metal,core_area_um2,3.41441e+06
+svc_reduced_metal,die_area_um2,3.43834e+06
+svc_reduced_metal,excepted_endpoints,496
+svc_reduced_metal,exceptions,10
+svc_reduced_metal,free_utilisation_pct,47.7623
+svc_reduced_metal,hold_slack_ns,0.087118
+svc_reduced_metal,max_delays_ns,11.111
+svc_reduced_metal,period_ns,11.111
+svc_reduced_metal,power_mw,110.284
+svc_reduced_metal,setup_slack_ns,0.046601
+svc_reduced_metal,synth_cells,37390
+svc_reduced_metal,timed_endpoints,27301
+svc_reduced_metal,wire_length_um,1.9187e+06
+svc_reduced_spare,bench_points_per_kcycle,1000
+svc_reduced_spare,cell_area_um2,439568
+svc_reduced_spare,core_area_um2,3.41441e+06
+svc_reduced_spare,die_area_um2,3.43834e+06
+svc_reduced_spare,excepted_endpoints,496
+svc_reduced_spare,exceptions,10
+svc_reduced_spare,free_utilisation_pct,47.7623
+svc_reduced_spare,hold_slack_ns,0.086809
+svc_reduced_spare,max_delays_ns,11.111
+svc_reduced_spare,period_ns,11.111
+svc_reduced_spare,power_mw,110.279
+svc_reduced_spare,setup_slack_ns,0.053063
+svc_reduced_spare,synth_cells,36273
+svc_reduced_spare,timed_endpoints,27301
+svc_reduced_spare,wire_length_um,1.91624e+06
+svc_spare,bench_points_per_kcycle,1000
+svc_spare,cell_area_um2,444536
+svc_spare,core_area_um2,3.48393e+06
+svc_spare,die_area_um2,3.50813e+06
+svc_spare,excepted_endpoints,496
+svc_spare,exceptions,10
+svc_spare,hold_slack_ns,0.102734
+svc_spare,max_delays_ns,11.111
+svc_spare,period_ns,11.111
+svc_spare,power_mw,110.473
+svc_spare,setup_slack_ns,0.929723
+svc_spare,synth_cells,36273
+svc_spare,timed_endpoints,27301
+svc_spare,wire_length_um,1.82004e+06
