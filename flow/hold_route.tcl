@@ -42,6 +42,15 @@ foreach name $pin_cells {
     lappend areas [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
       [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
   }
+  # A cell with wiring of its own on met1, such as a flip-flop, takes its whole body
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    if {[[$obstruction getTechLayer] getName] eq "met1"} {
+      set box [$inst getBBox]
+      lappend areas [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] + 1}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] - 1}]]
+      break
+    }
+  }
 }
 puts "hold-route: [llength $areas] pins to reach on [llength $pin_cells] cells"
 
@@ -58,7 +67,9 @@ proc overlaps {x0 y0 x1 y1} {
 # Hold every other wire as special wiring
 # The detailed router moves wires of other nets to make way, even fixed ones. It leaves special
 # wiring alone. Only the nets with wire or vias on the release layers over those pins stay free,
-# since those can shut them in, and a net with shapes on a held layer is never freed.
+# since those can shut them in, and a net with shapes on a held layer is never freed. A net to
+# route that still has its wire only gains pins, and the router keeps that wire and adds to it,
+# unless the wire reaches above the top layer, when it routes the net anew.
 set access_layers $::env(RELEASE_LAYERS)
 set held_layers $::env(HELD_LAYERS)
 set top_layer $::env(TOP_LAYER)
@@ -67,13 +78,15 @@ set shapes [odb::dbWireShapeItr]
 set held_count 0
 set boxes 0
 set released {}
+set extended {}
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {[$net isSpecial] || $wire eq "NULL"} {
     continue
   }
   if {[dict exists $to_route [$net getName]]} {
-    error "hold-route: [$net getName] is to be routed but has a wire"
+    lappend extended [$net getName]
+    continue
   }
   set box [$wire getBBox]
   if {[overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
@@ -124,12 +137,13 @@ foreach net [$block getNets] {
   incr held_count
 }
 puts "hold-route: $held_count nets held with $boxes shapes, [llength $released] nets free over those pins, [dict size $to_route] nets to route"
+puts "hold-route: [llength $extended] of them keep their wire and only gain pins"
 set list [open $results/eco_changes.txt a]
 puts $list "free [lsort -dictionary $released]"
 close $list
 
-# Route the changed nets up to the top layer; the router mends their antennas with jumpers and
-# diodes
+# Route the changed nets with new wire up to the top layer; the router mends their antennas with
+# jumpers and diodes
 # The global router checks every pin up to its top layer, the macros' too, so its range stays the
 # flow's, and the layers above the top layer get no capacity.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
