@@ -154,6 +154,24 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - not routed
      - not run
      - not measured
+   * - :doc:`spares`
+     - 20b5ce2
+     - spare cells in both ECO revisions, whole sign-off of each with --record
+     - +0.930 base, +0.053 reduced
+     - 0
+     - +0.103 base, +0.087 reduced
+     - not run (incremental routes of the tie and freed nets)
+     - 0 sign-off (2 router markers on the notch pins in each)
+     - 444,536 base, 439,568 reduced (spares included)
+   * - :doc:`metal_eco`
+     - 20b5ce2
+     - metal-only ECO of both spare-cell revisions, whole sign-off of each with --record
+     - +0.930 base, +0.047 reduced
+     - 0
+     - +0.103 base, +0.087 reduced
+     - not run (incremental routes of the changed nets)
+     - 0 sign-off (2 router markers on the notch pins in each)
+     - 444,536 base, 439,568 reduced
 
 Sign-off's main figures of the last whole run are kept in ``signoff.csv``, which
 ``signoff run --record`` writes.
