@@ -116,7 +116,11 @@ check, scan shift, reset simulation and clock report on the metal-only base layo
 same spares; the release run runs all of them on all four layouts (``runs/release_1_2.rst``). The
 clock report leaves out register clock pins that a tie cell drives, which are the spare
 flip-flops' (35 and 26 of them), and prints their count. It printed 41 such pins at each corner of
-the base; the six pins beyond the 35 flip-flops were not traced.
+the base. The six beyond the 35 flip-flops are the ``clk1`` pins of the six SRAM macros, whose
+second port the block does not use and ties low; the clock report of release 1.0's base layout in
+the release 1.2 run prints 6 (``runs/release_1_2.rst``), and a search of its final netlist for
+clock pins on tie-cell nets found those six and no other. The report's message calls all of them
+spare flip-flops, which is inexact for the macro pins.
 
 What failed on the way
 ----------------------
