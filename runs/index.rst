@@ -172,6 +172,15 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - not run (incremental routes of the changed nets)
      - 0 sign-off (2 router markers on the notch pins in each)
      - 444,536 base, 439,568 reduced
+   * - :doc:`release_1_2`
+     - afec3e5
+     - release 1.2: make signoff from a clean checkout, all eight revisions pass, then the four new --release runs pass and make handoff
+     - +0.932 / +0.164 / +0.930 / +0.084 / +0.930 / +0.053 / +0.930 / +0.047 (base, reduced, base ECO, reduced ECO, base spare, reduced spare, base metal-only, reduced metal-only)
+     - 0
+     - +0.101 / +0.082 / +0.103 / +0.085 / +0.103 / +0.087 / +0.103 / +0.087
+     - 553 base, 773 reduced; the release 1.2 stages route incrementally
+     - 0 sign-off (2 router markers on the notch pins in each)
+     - 439,981 / 435,983 / 440,369 / 436,447 / 444,536 / 439,568 / 444,536 / 439,568 (spares included)
 
 Sign-off's main figures of the last whole run are kept in ``signoff.csv``, which
 ``signoff run --record`` writes.

@@ -9,14 +9,21 @@ block at 90 MHz with six SRAM macros in an L-shaped outline, programmed over AHB
 
 ![routed layout of the base revision](runs/final.png)
 
-This is release 1.1 of the block. It holds four signed-off layouts: release 1.0's base and
-reduced revisions, the latter with the trace averager's east strip, and the ECO revision of each,
-which refuses a start at a zero grid pitch (`runs/eco.rst`). A `make signoff` from a clean
-checkout of commit 0d1282f, the release commit, rebuilt all four from the RTL to GDS, gave SIGNOFF
-PASS for each with every project check passing, and the `--release` run of each ECO revision
-passed (`runs/release_1_1.rst`). The commits after it add records and documents only. Release 1.0 stays as it was declared on commit 4ec321c, and
-`make` still rebuilds it unchanged, since the ECO leaves `rtl/`, `tb/`, `constraints/` and the
-release 1.0 flow scripts as they are.
+This is release 1.2 of the block. It holds eight signed-off layouts: release 1.0's base and
+reduced revisions, the latter with the trace averager's east strip; release 1.1's ECO revision of
+each, which refuses a start at a zero grid pitch (`runs/eco.rst`); the spare-cell revision of each
+ECO revision, which adds designed spare cells to the base layers (`runs/spares.rst`); and the
+metal-only ECO revision of each, which also refuses a start with `RATIO` outside 16.0 to 64.0 and
+is made from those spares in metal only, leaving every base layer and the via4 and met5 masks as
+they were (`runs/metal_eco.rst`). A `make signoff` from a clean checkout of commit afec3e5, the
+release commit, rebuilt all eight from the RTL to GDS, gave SIGNOFF PASS for each with every
+project check passing, passed the `--release` run of each of the four new revisions, and ran
+`make handoff` (`runs/release_1_2.rst`). The commits after it add records and documents only.
+Release 1.1 stays as it was declared on commit 0d1282f and release 1.0 on commit 4ec321c, and
+`make` still rebuilds both unchanged: release 1.2 leaves `rtl/`, `tb/`, `model/`, `constraints/`,
+the release 1.0 flow scripts, the release 1.1 ECO stage and its patches as they are. It changed
+the make rules, which now redo a layout stage when its inputs' content changes, and two of the
+project's checks, the floorplan check and the clock report, which now tell spare cells apart.
 
 ## Targets and results
 
@@ -55,11 +62,50 @@ The ECO revisions, from the same clean run. Every row not given here is as in re
 | static IR drop | 3% a rail | 0.58% | 0.56% |
 | coverage and mutants | as above | 99.5% lines, 98.5% branches; 100% and 95% of mutants | the same bench |
 
+The release 1.2 revisions, from the same clean run. Every row not given here is as in the ECO
+revision that each starts from.
+
+| target | specification | base spare | reduced spare | base metal-only ECO | reduced metal-only ECO |
+| --- | --- | --- | --- | --- | --- |
+| function | spare-cell revisions as release 1.1; metal-only ECO revisions also refuse a start with `RATIO` below 0x1000 or above 0x4000 | the release 1.1 bench passes on the netlist | the same | the release 1.2 bench passes on the RTL and netlist; both release 1.1 netlists fail its new test (`make refusal-failures`) | the same |
+| sample clock | as above | setup slack +0.930 ns at ss | +0.053 ns | +0.930 ns | +0.047 ns |
+| hold | as above | +0.103 ns | +0.087 ns | +0.103 ns | +0.087 ns |
+| clock skew | no target of its own | 0.154 ns | 0.196 ns | 0.154 ns | 0.198 ns |
+| spare cells | about 1% of the placed cells, clustered, every register within a stated reach (500 um) | 500 spares (1.2% of 43,256 placed cells) and 33 tie cells in 33 clusters, 4,167.7 um2; farthest register 471.7 um | 374 (0.9% of 43,587) and 24 in 24 clusters, 3,120.5 um2; 472.5 um | 17 spares used, no cell added | the same |
+| ECO size | spare stage: ceilings from the plan; metal-only ECO: no cell changed, ceiling from the gate list | 533 added (ceiling 533), 139 nets rerouted (1,207), 0 moved, 0 resized | 398 (398), 186 (910), 0, 0 | 0 added, removed, moved or resized; 55 nets rerouted (112) | 0; 62 (112) |
+| masks | the metal-only ECO leaves every base layer, via4 and met5 as they were | | | li1 to met4 change, via4 and met5 kept (`runs/metal_eco.rst`) | the same |
+| utilization | 44% and 47% for the function, spares apart | 44.8% of the free area for the function | 47.8% | 44.8% | 47.8% |
+| static IR drop | 3% a rail | 0.58% | 0.56% | 0.58% | 0.56% |
+| coverage and mutants | as above | the release 1.1 bench | the same | the release 1.2 bench: 99.5% lines, 98.5% branches; 100% and 95% of mutants | the same bench |
+
 The RTL is frozen at commit b9157ad. In the reduced revision the netlist is the frozen one, every
 pin but the east ones stays in place, and the east pins keep their order, as sign-off's frozen
 check and the floorplan check hold.
 
 ## Status
+
+Closed in release 1.2:
+
+- Both ECO revisions carry designed spare cells in their base layers: 33 and 24 clusters of 14 to
+  25 cells (inverters, NAND/NOR, wide OR/NOR for register-field compares, AOI/OAI, MUX2, XOR2,
+  buffers and flip-flops), on a grid of 232.8 um with denser clusters beside the AHB slave, the
+  settings hand-over and the axis logic, none in the macro channels or the notch, every input
+  tied through the cluster's own tie cell. Every register lies within 500 um of a cluster, the
+  reach that the specification derives from the slow corner's met2/met3 wire delay
+  (`doc/specification.rst`, section Spare cells; `runs/spares.rst`).
+- The metal-only ECO revisions refuse a write of `CTRL` with `ENABLE` = 1 while `RATIO` is below
+  0x1000 or above 0x4000, with ERROR and no other change, made from 17 spare cells by a readable
+  gate list in `flow/metal_eco.tcl`. No cell is added, removed, moved or resized; sign-off's
+  frozen check keeps every base layer and the via4 and met5 masks. The masks from li1 to met4
+  change, and the run record says why met4 could not be kept (`runs/metal_eco.rst`).
+- The RTL and bench changes are `eco/refuse_ratio.patch` and `eco/ratio_bench.patch`, applied by
+  `make metal-sources` after release 1.1's patches. `make refusal-failures` shows release 1.0's
+  netlists failing release 1.1's test and release 1.1's netlists failing release 1.2's, and the
+  patched RTL passing each (`runs/ratio_bench.rst`).
+- The layout stages' make rules redo a stage when the content of its inputs changes, not their
+  dates.
+- `make handoff` delivers the four new revisions beside the earlier ones, and the integration
+  notes say which masks differ between the spare-cell and metal-only ECO revisions.
 
 Closed in release 1.1:
 
@@ -81,9 +127,10 @@ every target, the hand-off with checked views and standalone SDC, and the earlie
 survivors (`runs/mutants.rst`).
 
 Open, each with its reason in the known limits below: the clock skew stays above the tree
-builder's 0.10 ns setting and rose by about 17 ps in the ECO revisions, the reduced revision keeps
-more global-route overflow than the base and a thinner setup margin, which its ECO made thinner,
-and the router reports two markers on the notch pins that sign-off does not.
+builder's 0.10 ns setting and rose again in the reduced spare-cell revision, the reduced revision
+keeps more global-route overflow than the base and a thinner setup margin, which its ECO and
+spare stages made thinner, the metal-only ECO changes met4 as well as the lower masks, and the
+router reports two markers on the notch pins that sign-off does not.
 
 ## Building
 
@@ -98,10 +145,13 @@ sign-off.
 | `make sim` | the testbench's twelve runs in the simulator |
 | `make check-bad-inputs`, `make handoff-bad-inputs` | each of the project's own checks run on a bad input, where it must fail |
 | `make synth`, `make place`, `make final`, `make gds` | the flow up to each stage, each saving its database under `build/svc/` |
-| `make signoff` | every stage to GDS, then `signoff run signoff/svc.toml` and the project's own checks (the floorplan check on the final DEF, `scan-sim`, `reset-sim`, `clock-report`, `notch-check` on the final DEF and the abstract); then the reduced revision, its sign-off, the floorplan check on its placed and final DEF and the same checks |
+| `make signoff` | every stage to GDS, then `signoff run signoff/svc.toml` and the project's own checks (the floorplan check on the final DEF, `scan-sim`, `reset-sim`, `clock-report`, `notch-check` on the final DEF and the abstract); then the reduced revision, its sign-off, the floorplan check on its placed and final DEF and the same checks; then `eco-signoff`, `metal-signoff`, `metal-release` and `make handoff` |
 | `make eco` | the patched sources, their synthesis into `build/svc_eco/`, and the ECO stage on both revisions' routed databases, with fill, views and GDS, into `build/svc_eco/` and `build/svc_reduced_eco/` |
-| `make eco-signoff`, `make eco-release` | sign-off of both ECO revisions with the project's own checks and `make points-wrap`, and their `--release` runs; `make signoff` runs both after the reduced revision |
-| `make handoff` | the hand-off of all four revisions into `build/handoff/svc/`, `build/handoff/svc_reduced/`, `build/handoff/svc_eco/` and `build/handoff/svc_reduced_eco/`: GDS, LEF, Liberty and SPEF for each corner, netlist, standalone SDC for each mode and corner, feed points; it first checks each view against the routed block and each SDC in a bare timer session (`doc/integration.rst`) |
+| `make eco-signoff`, `make eco-release` | sign-off of both ECO revisions with the project's own checks and `make points-wrap`, and their `--release` runs; `make signoff` runs `eco-signoff` after the reduced revision (release 1.1's `--release` runs passed in its own release run) |
+| `make metal` | release 1.2's patched sources and synthesis into `build/svc_metal/`, the spare-cell stage on both ECO revisions into `build/svc_spare/` and `build/svc_reduced_spare/`, and the metal-only ECO on each into `build/svc_metal/` and `build/svc_reduced_metal/`, with fill, views and GDS |
+| `make metal-signoff`, `make metal-release` | sign-off of the four release 1.2 revisions, two runs side by side, with the floorplan and spare check, its bad inputs, `points-wrap`, `refusal-failures` and the project's checks on each layout; and their `--release` runs; `make signoff` runs both after the ECO revisions |
+| `make refusal-failures` | each refusal test on the RTL of its release, where it must pass, and on every netlist of the release before, where it must fail with the expected first mismatch |
+| `make handoff` | the hand-off of all eight revisions into `build/handoff/<revision>/` (`svc`, `svc_reduced`, `svc_eco`, `svc_reduced_eco`, `svc_spare`, `svc_reduced_spare`, `svc_metal`, `svc_reduced_metal`): GDS, LEF, Liberty and SPEF for each corner, netlist, standalone SDC for each mode and corner, feed points; it first checks each view against the routed block and each SDC in a bare timer session (`doc/integration.rst`) |
 
 `build/` is a scratch folder. Link it to a large disk if you like; everything in it is rebuilt
 from the committed files.
@@ -157,3 +207,16 @@ Flat timing across a hierarchy does not apply: the block is flat, and sign-off t
   `u_delay3`, whose height the macros fix. Its routed stage gives setup slack back for area to
   hold 47% (setup +0.164 ns at ss, against +0.932 ns in the base), so it has less margin for later
   changes (`runs/reduced_overflow.rst`).
+- The spare cells' reach is measured from each register's origin to each spare's origin. How
+  many of the block's sample paths have room for a detour of two 500 um legs (0.97 ns at ss) was
+  not measured (`runs/spares.rst`).
+- The reduced spare-cell revision's setup margin is +0.053 ns at ss, on a path with no spare,
+  from the coupling of the tie nets and the nets freed over the spares' pins, and its clock skew
+  rose to 0.196 ns, since clock leaf nets with met1 wire over spare inputs were routed again
+  (`runs/spares.rst`).
+- The metal-only ECO keeps via4 and met5 but changes met4 and via3: two nets that must gain a pin
+  have wire on met4, and three attempts to route without changing met4 failed
+  (`runs/metal_eco.rst`).
+- The clock report leaves out clock pins driven by a tie cell and prints their count under the
+  name of spare flip-flops; six of them in every revision are the SRAM macros' `clk1` pins of the
+  unused second port, tied low since release 1.0 (`runs/spares.rst`).
