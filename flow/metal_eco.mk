@@ -216,3 +216,12 @@ $(foreach revision,$(METAL_REVISIONS),$(eval $(call handoff_revision,$(revision)
 .SECONDARY: $(foreach revision,$(METAL_REVISIONS),$(foreach kind,block view,$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECKS)/$(revision)/$(kind)_$(corner).txt)))
 
 handoff: $(foreach revision,$(METAL_REVISIONS),$(HANDOFF_ROOT)/$(revision)/$(TOP).sha256)
+
+# Picture of the spare cells over the base metal-only ECO layout, spares in use in red
+SPARE_PICTURE = $(METAL_DIR)/spares.png
+spare-picture: $(SPARE_PICTURE)
+
+$(SPARE_PICTURE): $(METAL_DIR)/final.gds $(SPARE_DIR)/spare_cells.txt $(METAL_DIR)/eco_changes.txt flow/spare_picture.py
+	$(KLAYOUT) -zz -r flow/spare_picture.py -rd gds_file=$(METAL_DIR)/final.gds \
+	    -rd spare_list=$(SPARE_DIR)/spare_cells.txt -rd used_list=$(METAL_DIR)/eco_changes.txt \
+	    -rd image_file=$@ -rd width=800

@@ -105,4 +105,5 @@ The project's checks, from the same log:
 - ``make handoff`` checked each view against its routed block and each SDC in a bare timer
   session, and filled ``build/handoff/<revision>/`` with 17 files for each of the eight revisions.
 
-The commits after afec3e5 change records and documents only.
+The commits after afec3e5 change records and documents, and add ``make spare-picture``, which
+drew ``runs/spares.png`` from this build.

@@ -9,6 +9,15 @@ release flow's fill, views and GDS. The figures come from the development build 
 commit 20b5ce2, and from ``signoff run signoff/svc_spare.toml --record`` and
 ``signoff run signoff/svc_reduced_spare.toml --record`` on it, both SIGNOFF PASS (30 passed).
 
+.. figure:: spares.png
+   :width: 600
+
+   The base metal-only ECO layout (met4 and met5 of the top level, and the outline) with each of
+   the 533 spare and tie cells drawn as a 14 um square: blue free, red the 17 that the metal-only
+   ECO uses, in the compare clusters beside the AHB slave and the hand-over. Drawn by ``make
+   spare-picture`` (``flow/spare_picture.py``) from the clean-checkout build of
+   ``runs/release_1_2.rst``; the picture is a generated file.
+
 How the stage works
 -------------------
 

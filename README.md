@@ -18,7 +18,8 @@ is made from those spares in metal only, leaving every base layer and the via4 a
 they were (`runs/metal_eco.rst`). A `make signoff` from a clean checkout of commit afec3e5, the
 release commit, rebuilt all eight from the RTL to GDS, gave SIGNOFF PASS for each with every
 project check passing, passed the `--release` run of each of the four new revisions, and ran
-`make handoff` (`runs/release_1_2.rst`). The commits after it add records and documents only.
+`make handoff` (`runs/release_1_2.rst`). The commits after it add records and documents, and a
+make target that draws the spare cells (`runs/spares.png`).
 Release 1.1 stays as it was declared on commit 0d1282f and release 1.0 on commit 4ec321c, and
 `make` still rebuilds both unchanged: release 1.2 leaves `rtl/`, `tb/`, `model/`, `constraints/`,
 the release 1.0 flow scripts, the release 1.1 ECO stage and its patches as they are. It changed
