@@ -10,4 +10,5 @@ optical-frequency grid. It is a flat sky130hd block that runs at 90 MHz.
    specification
    interface
    integration
+   releases
    design_review

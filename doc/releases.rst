@@ -1,0 +1,270 @@
+Releases
+========
+
+``svc`` is delivered as a set of signed-off layouts of two outlines, the base outline (``svc``)
+and the reduced outline with the trace averager's east strip (``svc_reduced``). Each release adds
+revisions to this set and is declared on one commit, after ``make signoff`` from a clean
+checkout of that commit has rebuilt all revisions from the RTL to GDS and passed sign-off with
+the project's checks. An earlier release stays as it was declared, and ``make`` still
+rebuilds it unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 44 30
+
+   * - release
+     - commit
+     - revisions added
+     - record of the clean-checkout run
+   * - 1.0
+     - 4ec321c
+     - ``svc``, ``svc_reduced``
+     - ``runs/release.rst``
+   * - 1.1
+     - 0d1282f
+     - ``svc_eco``, ``svc_reduced_eco``
+     - ``runs/release_1_1.rst``
+   * - 1.2
+     - afec3e5
+     - ``svc_spare``, ``svc_reduced_spare``, ``svc_metal``, ``svc_reduced_metal``
+     - ``runs/release_1_2.rst``
+
+Figures on paths that touch the SRAMs, power and IR drop rest on the SRAMs' typical-only views
+and are estimates. This holds for the tables below.
+
+Release 1.0
+-----------
+
+Release 1.0 holds the base and the reduced revision. A ``make signoff`` from a clean checkout of
+commit 4ec321c rebuilt both from the RTL to GDS and gave SIGNOFF PASS for each with all project
+checks passing, and the ``--release`` run of each revision passed too (``runs/release.rst``). The
+figures of both revisions are in the table of targets in ``README.md``.
+
+The following was closed in release 1.0:
+
+- The L is the block's outline in every view (``runs/l_outline.rst``).
+- Both revisions meet all targets.
+- The hand-off delivers checked views and standalone SDC.
+- The mutants that survived the earlier draws are caught by new tests or explained
+  (``runs/mutants.rst``).
+
+Release 1.1
+-----------
+
+Release 1.1 adds an ECO revision of each outline (``svc_eco`` and ``svc_reduced_eco``). These
+revisions refuse a start at a zero grid pitch (``runs/eco.rst``). A ``make signoff`` from a clean
+checkout of commit 0d1282f rebuilt all four revisions from the RTL to GDS and gave SIGNOFF PASS
+for each with all project checks passing, and the ``--release`` run of each ECO revision passed
+(``runs/release_1_1.rst``).
+
+The figures below are those of the ECO stage's sign-off runs (``runs/eco.rst``), which the clean
+run of release 1.1 gave again. Targets not listed are as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - target
+     - specification
+     - ``svc_eco``
+     - ``svc_reduced_eco``
+   * - function
+     - A start with ``GRID_STEP`` = 0 gets ERROR and changes nothing.
+     - The patched bench passes on the RTL and both netlists, and release 1.0 fails its new test
+       (``runs/eco_bench.rst``).
+     - the same
+   * - sample clock
+     - as in release 1.0
+     - setup slack +0.930 ns at ss
+     - +0.084 ns
+   * - hold
+     - as in release 1.0
+     - +0.103 ns
+     - +0.085 ns
+   * - clock skew
+     - no target of its own
+     - 0.154 ns
+     - 0.174 ns
+   * - ECO size
+     - at most 94 cells added and 302 nets rerouted, with no cell of the start moved or resized
+       (ceilings derived from the patch's cone of 47 cells)
+     - 74 cells added, 12 removed, 178 nets rerouted, 0 moved, 0 resized
+     - 82 added, 11 removed, 208 rerouted, 0 moved, 0 resized
+   * - utilization
+     - 44% and 47%
+     - 440,369 um2 of cells
+     - 47.8% of the free area (436,447 um2)
+   * - static IR drop (estimate)
+     - 3% a rail
+     - 0.58%
+     - 0.56%
+   * - coverage and mutants
+     - as in release 1.0
+     - 99.5% of lines and 98.5% of branches, 100% and 95% of mutants caught
+     - the same bench
+
+The following was closed in release 1.1:
+
+- The ECO revisions of both outlines refuse a start at a zero grid pitch with ERROR and change
+  nothing else. The RTL and bench changes are patches in ``eco/``, which ``make eco-sources``
+  applies to a copy under ``build/eco/src/``. The ECO stage copies the cones of the changed
+  registers from the patched netlist into each routed database of release 1.0. It repairs the new
+  logic alone and routes only the changed nets and those over the new cells, with every other
+  wire held (``runs/eco.rst``). The decision to refuse the start on the fabric side, and its
+  reason, are given in ``doc/interface.rst``.
+- Release 1.0's RTL and both its netlists fail the new test. The patched RTL and both ECO
+  netlists pass the whole patched bench (``runs/eco_bench.rst``).
+- The survivors of the mutant draws of seeds 4 and 5 have a test or a reason in
+  ``doc/design_review.rst`` (M7 to M12). The wrap of ``POINTS`` from 0xFFFFFFFF to 0 is tested by
+  ``make points-wrap`` with the counter preset in simulation, and the test fails on a saturating
+  copy of the counter.
+- ``make handoff`` delivers both ECO revisions beside those of release 1.0.
+
+Two figures of the ECO revisions are still open. The clock skew rose to 0.154 ns and 0.174 ns,
+because clock leaf nets with vias over the new cells were routed again. The reduced ECO
+revision's setup margin is +0.084 ns at ss, 80 ps less than in release 1.0. Its worst path has no
+new cell, and the loss comes from coupling to the new wires (``runs/eco.rst``).
+
+Release 1.2
+-----------
+
+Release 1.2 adds four revisions. The spare-cell revisions (``svc_spare`` and
+``svc_reduced_spare``) add designed spare cells to the base layers of each ECO revision
+(``runs/spares.rst``). The metal-only ECO revisions (``svc_metal`` and ``svc_reduced_metal``) are
+made from those spares in metal only and also refuse a start with ``RATIO`` outside 16.0 to 64.0.
+They leave every base layer and the via4 and met5 masks as they were (``runs/metal_eco.rst``).
+
+A ``make signoff`` from a clean checkout of commit afec3e5 rebuilt all eight revisions from the
+RTL to GDS and gave SIGNOFF PASS for each with all project checks passing. The ``--release`` run
+of each of the four new revisions passed, and ``make handoff`` ran on the same build
+(``runs/release_1_2.rst``). The commits after afec3e5 add records and documents, and a make target
+that draws the spare cells (``runs/spares.png``).
+
+Release 1.2 leaves ``rtl/``, ``tb/``, ``model/``, ``constraints/``, the release 1.0 flow scripts,
+the release 1.1 ECO stage and its patches as they were. It changed the make rules, which now redo
+a layout stage when the content of its inputs changes, and two of the project's checks. The
+floorplan check and the clock report now tell spare cells apart.
+
+The figures below come from the clean run of release 1.2 (``runs/release_1_2.rst``), and equal
+those of the development runs in ``runs/spares.rst`` and ``runs/metal_eco.rst``. Targets not
+listed are as in the ECO revision that each revision starts from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 16 16 16 16
+
+   * - target
+     - specification
+     - ``svc_spare``
+     - ``svc_reduced_spare``
+     - ``svc_metal``
+     - ``svc_reduced_metal``
+   * - function
+     - The spare-cell revisions keep the function of release 1.1. The metal-only ECO revisions
+       also refuse a start with ``RATIO`` below 0x1000 or above 0x4000.
+     - The release 1.1 bench passes on the netlist.
+     - the same
+     - The release 1.2 bench passes on the RTL and the netlist, and both release 1.1 netlists fail
+       its new test (``make refusal-failures``).
+     - the same
+   * - sample clock
+     - as in release 1.0
+     - setup slack +0.930 ns at ss
+     - +0.053 ns
+     - +0.930 ns
+     - +0.047 ns
+   * - hold
+     - as in release 1.0
+     - +0.103 ns
+     - +0.087 ns
+     - +0.103 ns
+     - +0.087 ns
+   * - clock skew
+     - no target of its own
+     - 0.154 ns
+     - 0.196 ns
+     - 0.154 ns
+     - 0.198 ns
+   * - spare cells
+     - about 1% of the placed cells, in clusters, with every register within a stated reach
+       (500 um)
+     - 500 spares (1.2% of 43,256 placed cells) and 33 tie cells in 33 clusters, 4,167.7 um2,
+       farthest register at 471.7 um
+     - 374 spares (0.9% of 43,587) and 24 tie cells in 24 clusters, 3,120.5 um2, farthest
+       register at 472.5 um
+     - 17 spares used, no cell added
+     - the same
+   * - ECO size
+     - For the spare stage, ceilings from the plan. For the metal-only ECO, no cell changed and a
+       ceiling on rerouted nets from the gate list.
+     - 533 cells added (ceiling 533), 139 nets rerouted (ceiling 1,207), 0 moved, 0 resized
+     - 398 added (398), 186 rerouted (910), 0 moved, 0 resized
+     - no cell added, removed, moved or resized, 55 nets rerouted (ceiling 112)
+     - no cell changed, 62 nets rerouted (112)
+   * - masks
+     - The metal-only ECO leaves every base layer, via4 and met5 as they were.
+     - not applicable
+     - not applicable
+     - li1 to met4 change, via4 and met5 are kept (``runs/metal_eco.rst``)
+     - the same
+   * - utilization
+     - 44% and 47% for the function, with the spares counted apart
+     - 44.8% of the free area for the function
+     - 47.8%
+     - 44.8%
+     - 47.8%
+   * - static IR drop (estimate)
+     - 3% a rail
+     - 0.58%
+     - 0.56%
+     - 0.58%
+     - 0.56%
+   * - coverage and mutants
+     - as in release 1.0
+     - the release 1.1 bench
+     - the same
+     - the release 1.2 bench, with 99.5% of lines and 98.5% of branches, 100% and 95% of
+       mutants caught
+     - the same bench
+
+The following was closed in release 1.2:
+
+- Both ECO revisions carry designed spare cells in their base layers, in 33 and 24 clusters of 14
+  to 25 cells. A cluster holds inverters, NAND and NOR gates, wide OR and NOR gates for the
+  compares of register fields, AOI and OAI gates, MUX2, XOR2, buffers and flip-flops. The
+  clusters sit on a grid of 232.8 um, with denser clusters beside the AHB slave, the settings
+  hand-over and the axis logic, and none in the macro channels or the notch. The inputs are tied
+  through the tie cell of their cluster. Every register lies within 500 um of a cluster, which is
+  the reach that the specification derives from the wire delay of met2 and met3 at the slow corner
+  (``doc/specification.rst``, section Spare cells, and ``runs/spares.rst``).
+- The metal-only ECO revisions refuse a write of ``CTRL`` with ``ENABLE`` = 1 while ``RATIO`` is
+  below 0x1000 or above 0x4000. The write gets ERROR and nothing else changes. The change is made
+  from 17 spare cells by a readable gate list in ``flow/metal_eco.tcl``. No cell is added,
+  removed, moved or resized, and sign-off's frozen check keeps all base layers and the via4 and
+  met5 masks. The masks from li1 to met4 change, and the run record explains why met4 could not
+  be kept (``runs/metal_eco.rst``).
+- The RTL and bench changes are ``eco/refuse_ratio.patch`` and ``eco/ratio_bench.patch``, which
+  ``make metal-sources`` applies after the patches of release 1.1. ``make refusal-failures`` shows
+  release 1.0's netlists failing the test of release 1.1, release 1.1's netlists failing the test
+  of release 1.2, and the patched RTL passing each (``runs/ratio_bench.rst``).
+- The make rules of the layout stages redo a stage when the content of its inputs changes, not
+  their dates.
+- ``make handoff`` delivers the four new revisions beside the earlier ones. The integration notes
+  give the masks that differ between the spare-cell and the metal-only ECO revisions
+  (``doc/integration.rst``).
+
+The following is still open after release 1.2:
+
+- The setup margin of ``svc_reduced_spare`` is +0.053 ns at ss, on a path with no spare. The loss
+  comes from the coupling of the tie nets and of the nets freed over the spares' pins. Its clock
+  skew rose to 0.196 ns, because clock leaf nets with met1 wire over spare inputs were routed
+  again (``runs/spares.rst``).
+- The reach of the spare cells is measured from the origin of each register to the origin of each
+  spare. How many of the block's sample paths have room for a detour of two 500 um legs (0.97 ns
+  at ss) was not measured (``runs/spares.rst``).
+- The metal-only ECO keeps via4 and met5 but changes met4 and via3. Two nets that must gain a pin
+  have wire on met4, and three attempts to route without changing met4 failed
+  (``runs/metal_eco.rst``).
+- The clock report leaves out clock pins that a tie cell drives and prints their count under the
+  name of spare flip-flops. Six of them in every revision are the SRAM macros' ``clk1`` pins of
+  the unused second port, which are tied low since release 1.0 (``runs/spares.rst``).
