@@ -6,6 +6,15 @@ proc build_clock_trees {max_skew} {
   clock_tree_synthesis -max_skew $max_skew
 }
 
+# Repair setup on every cell of the design (all), or only on the cells of failing paths (failing)
+proc repair_setup {margin scope} {
+  if {$scope eq "failing"} {
+    repair_timing -setup -setup_margin $margin -few_cells
+  } else {
+    repair_timing -setup -setup_margin $margin
+  }
+}
+
 # Let later repairs size, buffer and clone, but never rebuild logic
 proc keep_logic {} {
   set_opt_config -keep_logic 1

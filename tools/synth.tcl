@@ -42,9 +42,14 @@ set_dont_touch $selects
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Leave room for later stages
-# Paths are built 5% longer than the constraints give them, for the scan flip-flops that replace
-# the plain ones after the floorplan and for the wires that placement adds.
-set_layout_estimate -figures {derate 0.05}
+# Paths are built longer than the constraints give them (5% unless SYNTH_DERATE says otherwise),
+# for the scan flip-flops that replace the plain ones after the floorplan and for the wires that
+# placement adds.
+set derate 0.05
+if {[info exists ::env(SYNTH_DERATE)] && $::env(SYNTH_DERATE) ne ""} {
+    set derate $::env(SYNTH_DERATE)
+}
+set_layout_estimate -figures [list derate $derate]
 
 # Synthesize
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
