@@ -311,6 +311,67 @@ after each reset and behind a transfer to a *sample* register. Not worked: simul
 netlists, timing of the new logic, DRC and LVS, scan and test mode, which sign-off and the
 project's checks cover.
 
+Review of the speed grade
+-------------------------
+
+The plan of the 100 MHz revisions, ``svc_fast`` and ``svc_reduced_fast``, was worked through
+against the specification and the run records of the 90 MHz revisions before their layout began,
+with the budgets and mode changes recomputed at a 10 ns sample clock. Five faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A third interpolator stage would give a latency of 33 + skew beyond ``LEAD``. The model
+       keeps 32, and the bench checks the cycle of the first point, so the netlist fails the bench.
+     - serious
+     - The latency at the ports stays as :doc:`interface` gives it. Logic may move between
+       stages, but no stage is added, and the model and bench are unchanged.
+     - the bench's first-point check on both fast netlists in sign-off
+   * - S2
+     - At 90 MHz the reduced revision's repair at global route sized up more than 3,000 cells on
+       paths that met (49.0% of the free area against at most 48.3%), and the routed recovery
+       took the slack from +0.642 to +0.188 ns to hold 47%. At 10 ns there is no slack to trade.
+     - serious
+     - Each fast revision gets an area budget from its trial placement, repair stays off paths
+       that meet, and the base is placed so that the strip needs little new repair. The 44% and
+       47% targets and their check window are unchanged.
+     - the floorplan check on both fast final layouts, sign-off setup at ss
+   * - S3
+     - Placed anew in the reduced core, the 90 MHz netlist overflowed global routing (GRT-0232),
+       and with its chains stitched again the frozen logic check found 5,514 changes.
+     - serious
+     - The reduced fast revision either goes on from the fast base's placement with the netlist
+       kept cell for cell, or is placed anew with its chains stitched again, in which case
+       equivalence with the same synthesized netlist stands for the kept netlist and the pins
+       are held against ``svc_reduced``.
+     - sign-off's frozen and equivalence checks of ``svc_reduced_fast``, the floorplan check's
+       chain rules
+   * - S4
+     - The spare grid gives 533 spare and tie cells in the base and 398 in the reduced outline,
+       which loses the east column. Removing the others is a change of logic.
+     - minor
+     - The frozen comparison lists the spare cells as an exception with that reason.
+     - sign-off's frozen check of ``svc_reduced_fast``
+   * - S5
+     - The SRAM read budget was given as 4.4 ns. 10 - 5.0 - 0.529 x 1.10 - 0.30 leaves about
+       4.1 ns before the read register's setup.
+     - minor
+     - :doc:`specification` gives 4.1 ns.
+     - sign-off setup at ss
+
+Found sound: the setup deficits of about -0.15 ns (base) and -0.91 ns (reduced) that the 90 MHz
+sign-off figures give at 10 ns; the port budgets inside the block (5.0 ns for the ADC inputs and
+5.6 ns for the sweep inputs and trace outputs); the clock-gate and scan-enable paths at 10 ns; the
+crossing and reset bounds; the 25 MHz shift mode; the static drop with macro and logic power scaled
+to 100 MHz (about 0.65% against 3%, an estimate); and the spare reach, which slew sets.
+
 Mutants that no test catches
 ----------------------------
 
