@@ -30,6 +30,8 @@ CLOCK_SDC_shift = $(SDC_SHIFT)
 CLOCK_NAMES_func = sample_clk fabric_clk
 CLOCK_NAMES_shift = shift_clk
 CLOCK_FANOUT_LIMIT = 64
+# Largest skew of a clock's registers in ns, max - min at every corner; empty sets no target
+CLOCK_SKEW_TARGET ?=
 CLOCK_REPORT = $(CHECK_DIR)/clock_report.txt
 CLOCK_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
 
@@ -71,7 +73,7 @@ clock-report:
 	        echo "clock-report: $$mode $$corner"; \
 	        MODE=$$mode CORNER=$$corner LEF_FILES="$(CLOCK_LEFS)" DEF_FILE=$(CLOCK_DEF) SPEF_FILE=$(subst %,$$corner,$(CLOCK_SPEF)) \
 	            LIB_FILES="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" SDC_FILE=$$sdc \
-	            CLOCKS="$$clocks" FANOUT_LIMIT=$(CLOCK_FANOUT_LIMIT) REPORT_FILE=$(CLOCK_REPORT) \
+	            CLOCKS="$$clocks" FANOUT_LIMIT=$(CLOCK_FANOUT_LIMIT) REPORT_FILE=$(CLOCK_REPORT) SKEW_TARGET=$(CLOCK_SKEW_TARGET) \
 	            timeout --kill-after=10 $(CHECK_SECONDS) $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) \
 	            -log $(CHECK_DIR)/clock_report_$${mode}_$$corner.log scripts/clock_report.tcl | grep --line-buffered '^clock-report:' \
 	            || { grep -q 'FAIL' $(CHECK_DIR)/clock_report_$${mode}_$$corner.log || tail -n 5 $(CHECK_DIR)/clock_report_$${mode}_$$corner.log; \

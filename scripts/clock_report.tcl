@@ -7,6 +7,7 @@ set spef_file $::env(SPEF_FILE)
 set report_file $::env(REPORT_FILE)
 set fanout_limit $::env(FANOUT_LIMIT)
 set clock_names $::env(CLOCKS)
+set skew_target [expr {[info exists ::env(SKEW_TARGET)] ? $::env(SKEW_TARGET) : ""}]
 
 proc fail {message} {
   global corner mode
@@ -103,16 +104,17 @@ set latencies [dict create]
 set unclocked {}
 set wide_nets {}
 set fanout_of [dict create]
-set tied 0
+set tied [dict create registers 0 macros 0]
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
   set group [expr {[$master isBlock] ? "macros" : "registers"}]
   set clocks [get_property $pin clocks]
   if {[llength $clocks] == 0} {
-    # A spare flip-flop's clock pin is tied to its cluster's tie cell, so it takes no clock
+    # A spare flip-flop's clock pin is tied to its cluster's tie cell, and so is the clock pin of
+    # each SRAM's unused second port, so neither takes a clock
     set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[llength $drivers] == 1 && [get_property [get_cells -of_objects $drivers] ref_name] eq "sky130_fd_sc_hd__conb_1"} {
-      incr tied
+      dict incr tied $group
       continue
     }
     if {$group eq "registers"} {
@@ -144,8 +146,11 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 if {[llength $wide_nets] > 0} {
   fail "the clock tree is not built: [llength $wide_nets] clock nets drive more than $fanout_limit pins, such as [lindex $wide_nets 0]"
 }
-if {$tied > 0} {
-  puts "clock-report: $mode $corner: $tied register clock pins tied to a tie cell (spare flip-flops) left out"
+if {[dict get $tied registers] > 0} {
+  puts "clock-report: $mode $corner: [dict get $tied registers] spare flip-flop clock pins tied to a tie cell left out"
+}
+if {[dict get $tied macros] > 0} {
+  puts "clock-report: $mode $corner: [dict get $tied macros] SRAM clock pins of unused ports tied to a tie cell left out"
 }
 if {[llength $unclocked] > 0} {
   fail "[llength $unclocked] register clock pins have no clock arrival, such as [lindex $unclocked 0]"
@@ -153,6 +158,7 @@ if {[llength $unclocked] > 0} {
 
 # Report each clock
 set out [open $report_file a]
+set over {}
 foreach name $clock_names {
   if {![dict exists $latencies [list $name registers]]} {
     fail "$name reaches no register"
@@ -169,6 +175,17 @@ foreach name $clock_names {
     set line [format "%-6s %-14s %-11s %-9s %5d %7.3f %7.3f %7.3f %7.3f" $mode $corner $name $group $count $low $mean $high [expr {$high - $low}]]
     puts "clock-report: $line"
     puts $out $line
+    if {$group eq "registers" && $skew_target ne "" && $high - $low > $skew_target} {
+      lappend over [format "%s %.3f ns" $name [expr {$high - $low}]]
+    }
   }
 }
 close $out
+
+# Hold the registers' skew to the tree's target where one is given
+if {$skew_target ne ""} {
+  if {[llength $over] > 0} {
+    fail "register skew over the target of $skew_target ns: [join $over {, }]"
+  }
+  puts "clock-report: $mode $corner: register skew within the target of $skew_target ns"
+}
