@@ -381,6 +381,40 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {$unlisted eq ""}] "every signal port is in the pin file [lrange $unlisted 0 3]"
 
+# Pins against another layout of the same outline (PIN_REFERENCE_DEF): every pin, supplies too,
+# with the same layers, shapes, place and orientation, and no pin more or less
+proc def_pins {file} {
+  set source [open $file]
+  set text [read $source]
+  close $source
+  if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text found section]} {
+    error "check: no PINS section in $file"
+  }
+  set pins [dict create]
+  foreach entry [lrange [split [string map [list "\n    - " "\x01"] "\n$section"] "\x01"] 1 end] {
+    set entry [string trim [regsub -all {\s+} $entry " "]]
+    dict set pins [lindex [split $entry " "] 0] $entry
+  }
+  return $pins
+}
+if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
+  set reference [def_pins $::env(PIN_REFERENCE_DEF)]
+  set own [def_pins $::env(DEF_FILE)]
+  set differing {}
+  dict for {name entry} $reference {
+    if {![dict exists $own $name] || [dict get $own $name] ne $entry} {
+      lappend differing $name
+    }
+  }
+  dict for {name entry} $own {
+    if {![dict exists $reference $name]} {
+      lappend differing $name
+    }
+  }
+  check [expr {[dict size $reference] > 0 && $differing eq ""}] \
+    "[dict size $own] pins as in $::env(PIN_REFERENCE_DEF), [llength $differing] differ [lrange $differing 0 3]"
+}
+
 # Routing layers: nothing above met4 for signals
 set high {}
 foreach bterm [$block getBTerms] {
