@@ -92,7 +92,7 @@ report_clock_skew
 
 # Repair the limits and the timing that the trees changed
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin $setup_repair_scope
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 legalize

@@ -190,6 +190,29 @@ set dead_end [odb::dbBlockage_create $block [dbu $notch_core_x] [dbu [expr {$coe
   $port0_west [dbu $coef_hi_y]]
 $dead_end setSoft
 
+# Take the rows out of the west part of the dead end where the settings ask for it, so that no
+# cell is placed there
+if {$dead_end_cut > 0} {
+  set dead_end_east [dbu [snap_up [expr {$notch_core_x + $dead_end_cut}] $core_margin_x 0.46]]
+  set dead_end_rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [dbu $coef_hi_y] || [$box yMax] <= [dbu [expr {$coef_lo_y + $coef_h}]] || [$box xMin] >= $dead_end_east} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set step [$row getSpacing]
+    set y [lindex [$row getOrigin] 1]
+    set count [expr {([$box xMax] - $dead_end_east) / $step}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $dead_end_east $y $orient HORIZONTAL $count $step
+    incr dead_end_rows
+  }
+  puts "floorplan: $dead_end_rows rows start east of the coefficient channel's dead end"
+}
+
 # Keep global placement out of the rows east of the macro row, above the tie rows. They lead only
 # north, through an opening as wide as the strip, and the logic that filled them overflowed global
 # routing where they meet the passage. The reduced revision's strip removes these rows anyway.

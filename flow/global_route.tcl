@@ -35,7 +35,7 @@ report_scenes routed_globally
 # Repair what the routes changed, and route the changed nets again
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin $setup_repair_scope
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 legalize

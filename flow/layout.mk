@@ -32,13 +32,14 @@ LAYOUT_FAST_LIBS = $(CELL_LIB_FAST) $(SRAM_RUN_LIBS)
 LAYOUT_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_LEF_DIR=$(SRAM_VIEW_DIR) \
   RESULTS=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
   LIB_FILES="$(LAYOUT_LIBS)" SLOW_LIB_FILES="$(LAYOUT_SLOW_LIBS)" FAST_LIB_FILES="$(LAYOUT_FAST_LIBS)" \
-  DONT_USE="$(DONT_USE_CELLS)" TAP_CELL_NAME=sky130_fd_sc_hd__tapvpwrvgnd_1
+  DONT_USE="$(DONT_USE_CELLS)" TAP_CELL_NAME=sky130_fd_sc_hd__tapvpwrvgnd_1 LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 LAYOUT_COMMON = $(SRAM_VIEWS)
 LAYOUT_TIMING = $(LAYOUT_COMMON) $(STAMPS)/sdc.sha256
 
 # Content stamps of the stages
 # A stage's stamp holds the scripts that it runs, sources or reads.
-LAYOUT_SCRIPTS = flow/load.tcl flow/settings.tcl
+# A revision's own settings file, named in LAYOUT_SETTINGS, counts as one of the scripts.
+LAYOUT_SCRIPTS = flow/load.tcl flow/settings.tcl $(LAYOUT_SETTINGS)
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/svc.pins $(LAYOUT_SCRIPTS)))
 $(eval $(call content_stamp,scan,flow/scan_swap.tcl $(LAYOUT_SCRIPTS)))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(LAYOUT_SCRIPTS)))
@@ -46,7 +47,7 @@ $(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_S
 $(eval $(call content_stamp,repair,flow/repair.tcl $(LAYOUT_SCRIPTS)))
 $(eval $(call content_stamp,cts,flow/cts.tcl $(LAYOUT_SCRIPTS)))
 $(eval $(call content_stamp,grt,flow/global_route.tcl $(LAYOUT_SCRIPTS)))
-$(eval $(call content_stamp,route,flow/route.tcl $(LAYOUT_SCRIPTS)))
+$(eval $(call content_stamp,route,flow/route.tcl $(if $(ROUTED_REPAIR),flow/reduced_route.tcl) $(LAYOUT_SCRIPTS)))
 $(eval $(call content_stamp,final,flow/final.tcl $(LAYOUT_SCRIPTS)))
 $(eval $(call content_stamp,views,flow/views.tcl scripts/liberty_corner.tcl $(LAYOUT_SCRIPTS)))
 $(eval $(call content_stamp,gds,flow/gds.py))
@@ -77,8 +78,10 @@ $(LAYOUT_DIR)/scan.odb: $(LAYOUT_DIR)/floorplan.odb $(STAMPS)/scan.sha256 $(LAYO
 $(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/scan.odb $(STAMPS)/pdn.sha256 $(LAYOUT_COMMON)
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/pdn.log flow/pdn.tcl
 
-$(LAYOUT_DIR)/placed.odb: $(LAYOUT_DIR)/pdn.odb $(STAMPS)/place.sha256 $(LAYOUT_TIMING)
-	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/place.log flow/place.tcl
+# Placement starts from the power grid unless a revision adds a stage after it (PLACE_START)
+PLACE_START ?= pdn
+$(LAYOUT_DIR)/placed.odb: $(LAYOUT_DIR)/$(PLACE_START).odb $(STAMPS)/place.sha256 $(LAYOUT_TIMING)
+	$(LAYOUT_ENV) PLACE_START=$(PLACE_START) $(PNR_RUN) -log $(LAYOUT_DIR)/place.log flow/place.tcl
 
 # Repair, clock trees and routing
 repair: $(LAYOUT_DIR)/repaired.odb
@@ -96,8 +99,11 @@ $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/repaired.odb $(STAMPS)/cts.sha256 $(LAYOUT_
 $(LAYOUT_DIR)/grt.odb: $(LAYOUT_DIR)/cts.odb $(STAMPS)/grt.sha256 $(LAYOUT_TIMING)
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/grt.log flow/global_route.tcl
 
+# A revision that repairs slew and load on its extracted wires sets ROUTED_REPAIR=1
 $(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/grt.odb $(STAMPS)/route.sha256 $(LAYOUT_TIMING)
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/route.log flow/route.tcl
+	$(if $(ROUTED_REPAIR),$(LAYOUT_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) \
+	    $(PNR_RUN) -log $(LAYOUT_DIR)/route_repair.log flow/reduced_route.tcl)
 
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(VIEW_DIR)/$(TOP).lef &: \
     $(LAYOUT_DIR)/routed.odb $(STAMPS)/final.sha256 $(LAYOUT_COMMON)

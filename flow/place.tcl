@@ -1,7 +1,8 @@
 # Placement of svc
 
 source [file join [file dirname [info script]] load.tcl]
-read_stage pdn
+# A revision with a stage between the power grid and placement names its database in PLACE_START
+read_stage [expr {[info exists ::env(PLACE_START)] ? $::env(PLACE_START) : "pdn"}]
 
 # Time the functional mode with scan_en left free, so that the shift paths are timed too
 set ::svc_scan_free 1
@@ -18,6 +19,9 @@ if {[info exists ::env(PLACE_DENSITY)]} {
 set place_args [list -density $place_density]
 if {$timing_driven} {
   lappend place_args -timing_driven
+  if {$place_keep_resize ne ""} {
+    lappend place_args -keep_resize_below_overflow $place_keep_resize
+  }
 }
 if {$routability_driven} {
   lappend place_args -routability_driven

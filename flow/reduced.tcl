@@ -206,6 +206,27 @@ foreach row [$block getRows] {
 }
 puts "reduced: $rows_cut rows cut at x = [expr {$core_x / 1000.0}] um"
 
+# Take out the spare clusters that reach into the strip, each with its tie net. The others keep
+# their fixed places.
+set cut_clusters {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(.+)_(tie|\d+)$} [$inst getName] found cluster] && [[$inst getBBox] xMax] > $core_x} {
+    lappend cut_clusters $cluster
+  }
+}
+set cut_clusters [lsort -unique $cut_clusters]
+set cut_cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(.+)_(tie|\d+)$} [$inst getName] found cluster] && $cluster in $cut_clusters} {
+    odb::dbInst_destroy $inst
+    incr cut_cells
+  }
+}
+foreach cluster $cut_clusters {
+  odb::dbNet_destroy [$block findNet spare_${cluster}_low]
+}
+puts "reduced: [llength $cut_clusters] spare clusters of $cut_cells cells in the strip taken out"
+
 # Keep the base's places as the start of placement, and leave the cells of the strip and of the
 # dropped rows to be placed among them. The chains were ordered on these places, so their wires
 # stay short.
@@ -215,7 +236,7 @@ foreach dropped $dropped_rows {
 }
 set unplaced 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]

@@ -1,4 +1,4 @@
-# Routed repair of the reduced outline
+# Routed repair of the reduced outline, and of the speed grade's base
 
 source [file join [file dirname [info script]] load.tcl]
 read_stage routed
@@ -28,7 +28,7 @@ repair_routed
 # back, and so was this one on wires that still broke the slew limit, so it follows that repair.
 # It gives the slack back in one step or not at all: at a margin of 0.1 ns it recovered nothing.
 # Incremental routing drops the parasitics that it finds, so extraction comes after its start.
-set recover_margin 0.05
+set recover_margin $routed_recover_margin
 set area_before [cell_area]
 
 # Keep the recovery off the buffers of test_mode. Case analysis holds it, so the timer gives these

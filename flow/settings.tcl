@@ -42,6 +42,8 @@ set coef_channel 60.0
 set mouth_depth 40.0
 set mouth_reach 20.0
 set tap_row_min 14.0
+# Length in um of the coefficient channel's west end that has no rows; 0 keeps every row
+set dead_end_cut 0
 
 # Floorplan: pins
 set pin_file [file join [file dirname [info script]] svc.pins]
@@ -72,6 +74,9 @@ set min_clock_layer met3
 set place_density 0.65
 set timing_driven 1
 set routability_driven 0
+# Overflow at or under which timing-driven placement keeps its buffers and sizes; empty keeps the
+# placer's default
+set place_keep_resize {}
 
 # Scan
 set scan_chains 16
@@ -98,6 +103,9 @@ set clock_balance_clocks {sample_clk fabric_clk}
 # Timing repair
 # Slew and load keep a fifth of their limits in hand for the routes, which the estimates undercount.
 set setup_margin 0.0
+# Setup repair takes every cell of the design into account (all), or only those of paths that fail
+# (failing)
+set setup_repair_scope all
 set hold_margin 0.05
 set slew_margin 20
 set cap_margin 20
@@ -113,6 +121,14 @@ set route_setup_allowance 0.111
 
 # Detailed route
 set route_iterations 64
+# Setup slack kept in hand where a routed design gives slack back for area
+set routed_recover_margin 0.05
 
 # Fill cells
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Revision settings
+# A revision whose settings differ from these names its own file in LAYOUT_SETTINGS, which is read last.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}

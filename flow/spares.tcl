@@ -7,6 +7,13 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 puts "spares: start $::env(START_DB)"
 
+# Place the cells for wire length alone when the start is not placed yet (SPARE_EARLY=1), so that
+# the denser clusters find the registers that they serve. Only fixed cells then take sites.
+set early [expr {[info exists ::env(SPARE_EARLY)] && $::env(SPARE_EARLY)}]
+if {$early} {
+  global_placement -density $place_density
+}
+
 # Cluster recipes
 # A general cluster covers the usual late fixes: inversions, gating terms, a select and a retimed
 # bit. The compare cluster beside the AHB slave and the settings hand-over holds the zero tests of
@@ -87,6 +94,9 @@ proc take {x0 y0 x1 y1 {kind cell}} {
 }
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
+  if {$early && ![$inst isFixed]} {
+    continue
+  }
   if {[[$inst getMaster] isBlock]} {
     take [expr {[$box xMin] - [dbu $halo]}] [expr {[$box yMin] - [dbu $halo]}] \
       [expr {[$box xMax] + [dbu $halo]}] [expr {[$box yMax] + [dbu $halo]}]
@@ -404,23 +414,50 @@ dict for {cluster_name cluster} $cluster_cells {
   }
 }
 close $list
+
+# Leave the function's cells unplaced again, since their places only served the centroids
+if {$early} {
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] && ![string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus UNPLACED
+    }
+  }
+}
 add_global_connection -net VDD -pin_pattern {^(VPWR|VPB)$} -power
 add_global_connection -net VSS -pin_pattern {^(VGND|VNB)$} -ground
 global_connect
-check_placement -verbose
+if {!$early} {
+  check_placement -verbose
+}
 puts [format "spares: %d spare cells of %.1f um2 in %d clusters, each with its tie cell" \
   $spare_count $spare_area [dict size $cluster_cells]]
 
-# Record the nets to route and write the edited design
-set list [open $results/eco_changes.txt w]
-puts $list "added [lsort -dictionary [lmap inst [$block getInsts] {
-  expr {[string match spare_* [$inst getName]] ? [$inst getName] : [continue]}
-}]]"
-puts $list "removed"
-puts $list "pins [lsort -dictionary [lmap inst [$block getInsts] {
-  expr {[string match spare_* [$inst getName]] ? [$inst getName] : [continue]}
-}]]"
-puts $list "rerouted [lsort -dictionary $tie_nets]"
-close $list
-write_db $results/eco_edit.odb
-write_def $results/eco_edit.def
+# Write the edited design
+if {$early} {
+  # Fix the clusters ahead of global placement, and keep repair off them and their tie nets
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net_name $tie_nets {
+    [$block findNet $net_name] setDoNotTouch 1
+  }
+  write_db $results/spared.odb
+  write_def $results/spared.def
+} else {
+  # Record the nets to route
+  set list [open $results/eco_changes.txt w]
+  puts $list "added [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[string match spare_* [$inst getName]] ? [$inst getName] : [continue]}
+  }]]"
+  puts $list "removed"
+  puts $list "pins [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[string match spare_* [$inst getName]] ? [$inst getName] : [continue]}
+  }]]"
+  puts $list "rerouted [lsort -dictionary $tie_nets]"
+  close $list
+  write_db $results/eco_edit.odb
+  write_def $results/eco_edit.def
+}
