@@ -75,7 +75,7 @@ endef
 $(eval $(call content_stamp,rtl,$(RTL),$(TOP)))
 $(eval $(call content_stamp,sdc,$(SDC_FILES),))
 $(eval $(call content_stamp,tools,tools/tools.mk,))
-$(eval $(call content_stamp,synth,$(SYNTH_SCRIPT),$(SYNTH_DONT_USE_CELLS) $(CELL_LIB_SLOW) $(SRAM_LIBS) $(SRAM_LEFS)))
+$(eval $(call content_stamp,synth,$(SYNTH_SCRIPT),$(SYNTH_DONT_USE_CELLS) $(CELL_LIB_SLOW) $(SRAM_LIBS) $(SRAM_LEFS) $(SYNTH_DERATE)))
 $(eval $(call content_stamp,equivalence,$(EQ_JOB_SCRIPT),$(EQ_CLOCKS)))
 
 # RTL lint
@@ -106,7 +106,9 @@ sim: $(STAMPS)/lint.ok
 	done
 
 # Synthesis
-export TOP THREADS RTL SYNTH_DIR SYNTH_NETLIST SYNTH_EFFORT
+# Share by which synthesis builds paths longer than the constraints; empty takes the script's own
+SYNTH_DERATE ?=
+export TOP THREADS RTL SYNTH_DIR SYNTH_NETLIST SYNTH_EFFORT SYNTH_DERATE
 export SYNTH_LIBS = $(CELL_LIB_SLOW) $(SRAM_LIBS)
 export SYNTH_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 export SYNTH_SDC = $(SDC_FUNC)
@@ -151,7 +153,7 @@ early: $(EARLY_DESIGN)
 
 # Continuous integration
 # The layout flow runs through global placement, and early sign-off and equivalence take the
-# design that it placed.
+# design that it placed. The speed grade's base follows the same way.
 CI_SIGNOFF_ONLY = lock,design,bench,coverage,mutants
 CI_LAYOUT = place $(CI_CHECKS)
 
@@ -162,13 +164,14 @@ ci:
 	$(MAKE) scan-sim reset-sim CHECK_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early EARLY_DESIGN=$(PLACED_DEF)
 	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) fast-ci
 
 # Sign-off
 # The project's own checks run even where the command fails, and either failure fails the target.
 # The reduced revision is built from the base's final database and signed off after it. The ECO
 # revisions of release 1.1 follow from the routed databases of both, the spare-cell and metal-only
-# ECO revisions of release 1.2 from those, and the release bars of the newest revisions and the
-# hand-off come last.
+# ECO revisions of release 1.2 from those. The speed grade of release 1.3 is built from its own
+# synthesis, and the release bars of the newest revisions and the hand-off come last.
 signoff: $(LAYOUT_FINAL)
 	status=0; signoff run $(SIGNOFF_CONFIG) || status=$$?; \
 	$(MAKE) layout-check LAYOUT_CHECK_DEF=$(BUILD)/final.def || status=1; \
@@ -177,6 +180,8 @@ signoff: $(LAYOUT_FINAL)
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) metal-signoff || status=1; \
 	$(MAKE) metal-release || status=1; \
+	$(MAKE) fast-signoff || status=1; \
+	$(MAKE) fast-release || status=1; \
 	$(MAKE) -j3 handoff || status=1; \
 	exit $$status
 
@@ -188,6 +193,9 @@ include flow/eco.mk
 
 # Release 1.2: spare cells and the metal-only ECO
 include flow/metal_eco.mk
+
+# Release 1.3: the 100 MHz speed grade
+include flow/fast.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -11,20 +11,29 @@ gds = "build/svc_reduced_fast/final.gds"
 
 # the fast base's final layout is the start: its netlist up to sizes and buffers, and its pins but
 # the east ones, which move west with the edge in the same order. The floorplan check holds every
-# pin to those of the 90 MHz reduced revision (flow/fast.mk).
+# pin to those of the 90 MHz reduced revision (flow/fast.mk). The nine spare clusters that the strip
+# takes out drive nothing, so the logic comparison counts no change for them, and an exception
+# naming them fails as one that matches nothing.
 [frozen]
 start = "build/svc_fast/final.def"
 keep = ["logic", "pins", "pin_order"]
-except = ["trace_*", "spare_*"]
-reason = "the east edge moves west by the strip, and the trace_ pins on it move with it at the same heights; the spare clusters that reach into the strip (spare_g7_*) are taken out with their tie cells, and spare cells hold no logic"
+except = ["trace_*"]
+reason = "the east edge moves west by the strip, and the trace_ pins on it move with it at the same heights"
 
 # targets of the reduced outline: its die at the strip's width, and 47% of the free area of the L
-# for the function's cells, with the spare cells counted apart as scripts/check_floorplan.tcl
-# counts them. The free area is the core's bounding box less the notch's part of it
-# (1,092.96 x 897.60 um) and the macros.
+# for the function's cells. The free area is the core's bounding box less the notch's part of it
+# (1,092.96 x 897.60 um) and the macros. The spare cells and their tie cells (3,120.5 um2, the same
+# 24 clusters as in svc_reduced_spare, as scripts/check_floorplan.tcl reports them) are counted
+# apart, so their area is taken off.
 [[goal]]
 figure = "die_area_um2"
 max = 3438342
+
+[[goal]]
+figure = "free_utilisation_pct"
+value = "100 * (cell_area_um2 - 3120.5) / (core_area_um2 - macro_area_um2 - 981040.9)"
+min = 46.3
+max = 48.3
 
 # modes
 [[mode]]
