@@ -382,7 +382,8 @@ foreach bterm [$block getBTerms] {
 check [expr {$unlisted eq ""}] "every signal port is in the pin file [lrange $unlisted 0 3]"
 
 # Pins against another layout of the same outline (PIN_REFERENCE_DEF): every pin, supplies too,
-# with the same layers, shapes, place and orientation, and no pin more or less
+# with the same direction, layers, shapes, place and orientation, and no pin more or less. The name
+# of the net on a pin is left out, since a placed design may name it after another port on it.
 proc def_pins {file} {
   set source [open $file]
   set text [read $source]
@@ -392,7 +393,7 @@ proc def_pins {file} {
   }
   set pins [dict create]
   foreach entry [lrange [split [string map [list "\n    - " "\x01"] "\n$section"] "\x01"] 1 end] {
-    set entry [string trim [regsub -all {\s+} $entry " "]]
+    set entry [regsub {\+ NET \S+ } [string trim [regsub -all {\s+} $entry " "]] ""]
     dict set pins [lindex [split $entry " "] 0] $entry
   }
   return $pins
