@@ -16,12 +16,11 @@ REDUCED_FAST_CONFIG = signoff/$(REDUCED_FAST).toml
 # from the fast base's final database.
 FAST_MAKE = $(MAKE) BUILD=$(FAST_DIR) RTL="$(METAL_RTL)" SDC_FUNC=$(FAST_SDC) \
     LAYOUT_SETTINGS=$(FAST_SETTINGS) PLACE_START=spared ROUTED_REPAIR=1 REDUCED=$(REDUCED_FAST) \
-    REDUCED_PLACE_DENSITY=$(REDUCED_FAST_PLACE_DENSITY) SLEW_ECO=1
+    REDUCED_PLACE_DENSITY=$(REDUCED_FAST_PLACE_DENSITY)
 
 # The reduced revision's placement density. At 0.65, the 90 MHz revision's, and at 0.60 global
 # routing ended 0.83 and 0.85 ns short of setup, on long detours round the crowded passage; at 0.70
-# it ended 0.27 ns short (runs/fast.rst). Its routed repair undid the rounds that mended 22 pins
-# over the slew limit, to keep setup slack by its own estimate, so the slew ECO follows it.
+# it ended 0.27 ns short (runs/fast.rst).
 REDUCED_FAST_PLACE_DENSITY = 0.70
 
 .PHONY: fast fast-synth fast-place fast-layout fast-reduced fast-ci fast-check fast-signoff fast-release \
@@ -65,7 +64,11 @@ fast-check: fast-reduced $(REDUCED_DIR)/final.def
 	$(FAST_MAKE) reduced-check SPARE_REACH_UM=$(SPARE_REACH_UM) PIN_REFERENCE_DEF=$(FAST_PIN_REFERENCE) || status=1; \
 	exit $$status
 
-# Sign-off of both revisions, side by side, and the project's own checks on each layout
+# Sign-off of both revisions, side by side, and the project's own checks on each layout. The clock
+# report holds each clock's registers to the tree's target, 2% of the sample period at every corner
+# (doc/specification.rst, section Clock trees).
+FAST_CLOCK_SKEW_TARGET = 0.20
+
 fast_checks = CHECK_DIR=$(1)/checks CHECK_NETLIST=$(1)/final.v CHECK_CHAINS=$(1)/scan_chains.txt \
     CLOCK_DEF=$(1)/final.def CLOCK_SPEF=$(1)/views/$(TOP)_%.spef NOTCH_DEF=$(1)/final.def \
     NOTCH_LEF=$(1)/views/$(TOP).lef CLOCK_SKEW_TARGET=$(FAST_CLOCK_SKEW_TARGET)
@@ -95,10 +98,10 @@ fast-release: fast-reduced $(LAYOUT_DIR)/final.def $(REDUCED_DIR)/final.def
 	$(call signoff_pair,$(FAST_CONFIG),$(REDUCED_FAST_CONFIG),-release,--release) \
 	exit $$status
 
-# Hand-off of both revisions, with their SDC and Liberty at 10 ns
+# Hand-off of both revisions, with their SDC and Liberty at 10 ns. In the speed grade's make the
+# hand-off rules already serve its reduced revision under its own name.
 ifeq ($(SDC_FUNC),$(FAST_SDC))
 $(eval $(call handoff_revision,$(FAST),$(FAST_DIR)))
-$(eval $(call handoff_revision,$(REDUCED_FAST),$(REDUCED_FAST_DIR)))
 .SECONDARY: $(foreach revision,$(FAST) $(REDUCED_FAST),$(foreach kind,block view,$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECKS)/$(revision)/$(kind)_$(corner).txt)))
 fast-handoff-files: $(HANDOFF_ROOT)/$(FAST)/$(TOP).sha256 $(HANDOFF_ROOT)/$(REDUCED_FAST)/$(TOP).sha256
 endif

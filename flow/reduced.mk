@@ -26,7 +26,7 @@ $(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_S
 $(eval $(call content_stamp,repair,flow/repair.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
 $(eval $(call content_stamp,cts,flow/cts.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
 $(eval $(call content_stamp,grt,flow/global_route.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
-$(eval $(call content_stamp,route,flow/route.tcl flow/reduced_route.tcl $(if $(SLEW_ECO),flow/slew_eco.tcl) $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
+$(eval $(call content_stamp,route,flow/route.tcl flow/reduced_route.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
 $(eval $(call content_stamp,final,flow/final.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
 $(eval $(call content_stamp,views,flow/views.tcl scripts/liberty_corner.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
 $(eval $(call content_stamp,gds,flow/gds.py,,$(REDUCED_STAMPS)))
@@ -57,14 +57,11 @@ $(REDUCED_DIR)/cts.odb: $(REDUCED_DIR)/repaired.odb $(REDUCED_STAMPS)/cts.sha256
 $(REDUCED_DIR)/grt.odb: $(REDUCED_DIR)/cts.odb $(REDUCED_STAMPS)/grt.sha256 $(LAYOUT_TIMING)
 	$(REDUCED_ENV) $(PNR_RUN) -log $(REDUCED_DIR)/grt.log flow/global_route.tcl
 
-# The routed design gets one more repair of slew and load on its extracted wires, and where
-# SLEW_ECO=1 an ECO that mends the slew that this repair leaves
+# The routed design gets one more repair of slew and load on its extracted wires
 $(REDUCED_DIR)/routed.odb: $(REDUCED_DIR)/grt.odb $(REDUCED_STAMPS)/route.sha256 $(LAYOUT_TIMING)
 	$(REDUCED_ENV) $(PNR_RUN) -log $(REDUCED_DIR)/route.log flow/route.tcl
 	$(REDUCED_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) \
 	    $(PNR_RUN) -log $(REDUCED_DIR)/route_repair.log flow/reduced_route.tcl
-	$(if $(SLEW_ECO),$(REDUCED_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) \
-	    $(PNR_RUN) -log $(REDUCED_DIR)/slew_eco.log flow/slew_eco.tcl)
 
 $(REDUCED_DIR)/final.odb $(REDUCED_DIR)/final.def $(REDUCED_DIR)/final.v $(REDUCED_VIEW_DIR)/$(TOP).lef &: \
     $(REDUCED_DIR)/routed.odb $(REDUCED_STAMPS)/final.sha256 $(LAYOUT_COMMON)
