@@ -14,8 +14,9 @@ Deliverables
 ``svc/`` and ``svc_reduced/`` for release 1.0, ``svc_eco/`` and ``svc_reduced_eco/`` for their ECO
 revisions of release 1.1 (see `ECO revisions`_), ``svc_spare/`` and ``svc_reduced_spare/`` for
 the ECO revisions with spare cells, and ``svc_metal/`` and ``svc_reduced_metal/`` for the
-metal-only ECO revisions of release 1.2 (see `Spare cells and the metal-only ECO`_). The file
-names are the same in all eight.
+metal-only ECO revisions of release 1.2 (see `Spare cells and the metal-only ECO`_), and
+``svc_fast/`` and ``svc_reduced_fast/`` for the 100 MHz speed grade of release 1.3 (see
+`Speed grade`_). The file names are the same in all ten.
 
 .. list-table::
    :header-rows: 1
@@ -593,4 +594,53 @@ term of the refusal, have wire on met4 in the spare-cell revision, and the route
 such a net anew on the lower layers or adds wire to it on met4. Take every file of a release 1.2
 revision from its own folder. Its GDS shares the base layers with the spare-cell revision's, and
 its views, SPEF and SDCs follow its own wiring.
+
+Speed grade
+-----------
+
+The analyzer's faster model samples at 100 MHz, and it takes ``svc_fast`` in the base outline or
+``svc_reduced_fast`` in the reduced outline. Each is a drop-in for the 90 MHz revision of the same
+outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - 90 MHz revisions
+     - speed grade
+   * - revisions
+     - ``svc``, ``svc_reduced`` and their ECO, spare-cell and metal-only ECO revisions
+     - ``svc_fast``, ``svc_reduced_fast``
+   * - ``sample_clk``
+     - 11.111 ns
+     - 10.0 ns
+   * - ``fabric_clk``, shift clock
+     - 20 ns, 40 ns
+     - the same
+   * - function
+     - that of the revision's release
+     - release 1.2's, with both refusals (``GRID_STEP`` = 0 and ``RATIO`` outside 0x1000 to 0x4000)
+   * - die, pins, pin order, abstract footprint
+     - the outline's
+     - the same as the 90 MHz revision of the same outline
+   * - latency beyond ``LEAD``
+     - 32 + detector skew
+     - the same
+   * - port budgets
+     - ADC inputs 5.0 ns, sweep inputs 4.4 ns, AHB 10 ns, trace outputs 4.4 ns
+     - the same, in nanoseconds
+   * - SDC and Liberty
+     - at 11.111 ns
+     - at 10.0 ns (``constraints/svc_fast_func.sdc``)
+   * - spare cells
+     - in the spare-cell and metal-only ECO revisions only
+     - in both revisions, placed before the function's cells
+
+The chip's floorplan and the trace averager need no change for the speed grade. What differs is
+the netlist, which is synthesized and laid out anew at 10 ns, the clock tree and the timing views.
+Note that the neighbours keep the same input and output delays in nanoseconds at both clocks, so
+the block's own share of each sample-clock port path is 1.111 ns shorter in the speed grade (5.0 ns
+behind the ADC inputs, 5.6 ns behind the sweep inputs and ahead of the trace outputs). Take the SDC and Liberty of each revision from its own hand-off folder, and do not
+mix the views of the two speed grades in one chip.
 

@@ -637,6 +637,115 @@ workload run. Each macro counts as follows.
 The 32 mW of the delay row lies farthest from the feed points, at up to half the block's width
 from the west and east edges.
 
+Speed grade
+-----------
+
+The speed grade runs the sample clock at 100 MHz for the analyzer's faster model. It has two
+revisions, ``svc_fast`` in the base outline and ``svc_reduced_fast`` in the reduced outline, each
+a drop-in for the 90 MHz revision of the same outline: the same die, every pin in the same place
+and shape, the same pin order and the same latency at the ports. Both carry the function of
+release 1.2, so the RTL is release 1.0's with the refusals of releases 1.1 and 1.2, and both are
+laid out from their own synthesis at 10 ns. The bench and its model are those of release 1.2,
+run at a 10 ns sample clock.
+
+Every target of this specification holds for the speed grade, with these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - 90 MHz revisions
+     - speed grade
+   * - ``sample_clk`` period
+     - 11.111 ns
+     - 10.0 ns
+   * - setup uncertainty of ``sample_clk``
+     - 0.333 ns
+     - 0.30 ns
+   * - ``fabric_clk``, shift clock, hold uncertainty
+     - 20 ns, 40 ns, 0.05 ns
+     - the same
+   * - ADC input, sweep input and trace output delays
+     - 5.0, 4.4 and 4.4 ns
+     - the same
+   * - time left inside the block
+     - 6.1 ns behind the ADC inputs, 6.7 ns behind the sweep inputs and ahead of the trace outputs
+     - 5.0 ns and 5.6 ns
+   * - SRAM power for the static drop
+     - 8 mW and 5 mW a macro
+     - 8.9 mW and 5.6 mW, scaled with the clock
+   * - utilization of the free area, function's cells
+     - 44% and 47% (at most 45.0% and 48.3%)
+     - the same
+   * - latency beyond ``LEAD``
+     - 32 + detector skew
+     - the same
+
+The neighbours' launch and capture times do not scale with the clock, so the port delays stay in
+nanoseconds and the block's own share of each port path is 1.111 ns shorter. The SRAM read is the
+tightest macro path: the macros give read data after the falling edge, so a read has
+10 - 5.0 - 0.529 x 1.10 - 0.30, about 4.1 ns, before the read register's setup.
+
+No stage is added to reach 100 MHz, because the latency at the ports must stay as
+:doc:`interface` gives it. Logic may move between existing stages, but only where a report of
+the placed or routed layout shows that the layout cannot close the path. No such change was made.
+
+Area budget
+~~~~~~~~~~~
+
+The die is fixed by the drop-in, so the speed grade must fit the 90 MHz revisions' free area of
+983,314 um\ :sup:`2`. Synthesis at 10 ns gives 357,729 um\ :sup:`2` of cells, 11,770 more than at
+90 MHz, and the scan flip-flops add 41,046. At 45.0% the function's cells may take 442,491
+um\ :sup:`2`, which leaves 43,716 um\ :sup:`2` for placement, repair and the clock trees. The
+first trial placement kept 24,754 um\ :sup:`2` of buffers and sizes that timing-driven placement
+had planned early on, and repair of the whole design then sized up about 10,000 cells on paths
+that met, which put the function's cells at 46.0%. The speed grade therefore keeps none of the
+placer's own buffers and lets setup repair change only the cells of failing paths
+(``flow/fast_settings.tcl``).
+
+The reduced revision has the base's cells in a free area 7% smaller, so the base's 440,661
+um\ :sup:`2` (44.8%) are already 48.2% of it, within 0.1 point of its upper bound, before the strip's
+repair adds anything. Five placements of the reduced revision added 9,500 to 34,000
+um\ :sup:`2` (``runs/fast.rst``), so the reduced revision misses 48.3% with the base as it
+stands. It would need a base about one point smaller, and this is listed as open.
+
+Clock trees
+~~~~~~~~~~~
+
+The registers of each clock must arrive within 0.20 ns of one another at every corner, latency
+measured without derates at the register clock pins, which is 2% of the sample period. The worst
+setup paths run between registers of one clock in the axis merge, the grid test and the
+interpolator, and a spread of 2% keeps what a tree can take from such a path within the margin
+that the layouts showed at sign-off. It also keeps every port register well inside the 300 ps of
+the mean arrival that sign-off allows. The tree builder is set to 0.10 ns and keeps the rest of
+the target for legalizing and routing. ``make clock-report`` measures the target on the routed
+layout and fails where a clock's registers spread wider.
+
+Spare cells
+~~~~~~~~~~~
+
+The speed grade carries the spare plan of release 1.2 (recipes, grid and reach) in both
+revisions. The clusters are placed and fixed after the power grid and before global placement,
+with the same ties, so no routed net is moved for them, and repair leaves them and their tie nets
+alone. The denser clusters take the centroids of their registers from a placement for wire length
+alone that the spare stage runs first. The west 45 um of the coefficient channel's dead end have
+no rows in the speed grade, because a register placed there lay 526 um from the nearest cluster.
+The reduced outline loses the grid's east column, and the reduced revision takes those nine
+clusters out with their tie cells. They drive nothing, so sign-off's logic comparison counts no
+change for them.
+
+Reduced speed grade
+~~~~~~~~~~~~~~~~~~~
+
+``svc_reduced_fast`` goes on from the fast base's final database with the netlist kept cell for
+cell, as ``svc_reduced`` does from ``svc``. Placing it anew in the reduced core would need its
+chains stitched again, and at 90 MHz such a placement overflowed global routing. Going on from the
+base keeps the chains and lets sign-off's frozen check compare the netlist itself. The floorplan
+check holds every pin to those of ``svc_reduced``, which that frozen check does not compare. Its
+placement runs at a density of 0.70. Its routed repair leaves pins over the slew limit at ss in
+the crowded passage, and these are listed as open with its utilization.
+
 Known risks
 -----------
 
