@@ -181,6 +181,15 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - 553 base, 773 reduced; the release 1.2 stages route incrementally
      - 0 sign-off (2 router markers on the notch pins in each)
      - 439,981 / 435,983 / 440,369 / 436,447 / 444,536 / 439,568 / 444,536 / 439,568 (spares included)
+   * - :doc:`fast`
+     - working tree above 51a3315, signed off on the databases of 570bff7
+     - speed grade at 100 MHz: seven trials of the base, five of the reduced revision, whole sign-off of both with --record
+     - +0.090 base, +0.031 reduced
+     - 0
+     - +0.101 base, +0.058 reduced
+     - 1,106 base, 3,079 reduced
+     - 0 sign-off (2 router markers on the notch pins in each)
+     - 444,829 base, 456,295 reduced (spares included)
 
 Sign-off's main figures of the last whole run are kept in ``signoff.csv``, which
 ``signoff run --record`` writes.

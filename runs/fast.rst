@@ -1,0 +1,222 @@
+Speed grade: first layouts at 100 MHz
+=====================================
+
+These runs took the release 1.2 RTL from synthesis at a 10 ns sample clock to routed layouts of
+``svc_fast`` and ``svc_reduced_fast``. They ran on the working tree above commit 51a3315, each
+at 8 threads, and were judged at global route (``build/svc_fast/grt.log``) unless the table says
+otherwise. The settings that each decision left are in ``flow/fast_settings.tcl`` and
+``flow/fast.mk``. No RTL was changed.
+
+The base
+--------
+
+The first trial ran the 90 MHz revisions' settings, with the spare clusters fixed ahead of global
+placement. It met setup at sign-off with room to spare, but the floorplan check failed twice and
+sign-off's electrical check once::
+
+    check: FAIL  utilization 46.0% of 983314 um2 free, within 38.3% to 45.0%
+    check: FAIL  every register within 500 um of a spare cell, farthest 516.3 um (u_merge.merged\[4\]$_DFF_P_)
+    fail slew/func/ss_100C_1v60: 2 pins over; worst clkbuf_0_fabric_clk/A 0.8939 ns (at most 0.75)
+
+The register lay at (1095.7, 1400.8) um, at the west end of the coefficient channel, a dead end
+that a soft blockage keeps free of global placement only. The nearest clusters, above and below
+the coefficient macros, are 465 um away vertically and 61 um across. The slew was the fabric
+tree's single port delay, a clkdlybuf4s25_1, driving the long wire to the tree's root.
+
+Synthesis at 10 ns gives 357,729 um2 of cells, 11,770 more than at 90 MHz, and the flow's growth
+after it was the same as at 90 MHz (about 53,500 um2). Of that growth, timing-driven placement
+kept 24,754 um2 of buffers and sizes that it had planned at an early overflow, and repair of the
+whole design sized up 5,997 cells after the tree and 4,395 at global route, on paths that mostly
+met. The trials below each changed one of these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - setup at global route (ns)
+     - cell area at global route (um2, with macros and taps)
+     - result
+   * - 1
+     - 90 MHz settings, spares fixed before placement
+     - +0.342
+     - 1,989,099
+     - sign-off setup +0.739 ns, hold +0.098 ns; 46.0%, reach 516.3 um, fabric root slew
+   * - 2
+     - every row of the dead end taken out, setup repair on failing paths only, delay cells of
+       double drive
+     - -1.155
+     - 1,994,966
+     - the sample tree's latency rose from 2.95 to 3.85 ns and the scan enable's paths failed;
+       stopped at global route
+   * - 3
+     - rows kept, failing paths only
+     - -0.175
+     - 1,982,449
+     - 6,650 um2 saved, not enough for 45%
+   * - 4
+     - only the west 45 um of the dead end without rows, whole-design repair, and slack above
+       0.25 ns given back on the routed design
+     - +0.222
+     - 1,992,840
+     - tree back to 2.95 to 3.01 ns; the routed recovery gave back nothing; 46.4%
+   * - 5
+     - placement keeps none of its own buffers, whole-design repair
+     - +0.104
+     - 1,996,443
+     - repair put the buffers back and more
+   * - 6
+     - placement keeps none of its own buffers, failing paths only
+     - -0.214 (one endpoint)
+     - 1,975,789
+     - 44.8%, reach 483.6 um; sign-off setup +0.044 ns, hold +0.101 ns, two pins at 0.763 and
+       0.755 ns of slew
+   * - 7
+     - trial 6 with the routed repair of slew and load that the reduced revisions run
+     - -0.214
+     - 1,975,789
+     - the committed base (below)
+
+Trial 2 shows that taking every row out of the dead end costs more than it saves: the tree's
+latency rose by 0.9 ns, and the paths from ``scan_en``, which the flow times against the crossing
+bound while the chains are free, ran out of time. Keeping rows in all but the first 45 um of the
+dead end keeps every place in the channel within 500 um of a cluster.
+
+A flow-only bound of one shift period on the ``scan_en`` paths was also tried on trial 7. It left
+the placement unchanged but moved one late path of the grid test (``u_grid.numerator[2]``, 0.54 pF
+on its last buffer) to -0.907 ns at global route, so it was not kept.
+
+The reduced revision
+--------------------
+
+The reduced revision goes on from the base's final database, as at 90 MHz. The base's function
+takes 440,661 um2, which is already 48.2% of the reduced free area, against an upper bound of
+48.3%, so every square micron that the strip's repair adds is over the target. Each attempt below
+was judged at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - setup at global route (ns)
+     - overflow (gcells)
+     - cell area at global route (um2)
+   * - 1
+     - the 90 MHz revision's flow: buffers taken out and inserted again, density 0.65
+     - -0.833 (one SRAM read, ``u_coef.access_read_data[10]``, through 1.97 ns of slew)
+     - 2,676
+     - 1,985,328
+   * - 2
+     - the base's buffers kept, only what the strip changes repaired
+     - -2.745
+     - 3,522
+     - 2,009,570
+   * - 3
+     - placement keeps its own buffers and sizes, as at 90 MHz
+     - -1.884 (``u_divide``)
+     - 2,845
+     - 1,996,130
+   * - 4
+     - density 0.60
+     - -0.847
+     - 2,746
+     - 1,992,996
+   * - 5
+     - density 0.70
+     - -0.274
+     - 3,079
+     - 1,986,313
+
+Attempt 5 is the best on setup and about as small as attempt 1, so it was routed and signed off.
+Its function's cells take 453,175 um2, 49.6% of the free area, and the floorplan check fails it::
+
+    check: FAIL  utilization 49.6% of 913790 um2 free, within 41.2% to 48.3%
+
+Every attempt that took the base's buffers out put back more than it took (20,400 um2 at the
+repair stage in attempt 1), and every one overflowed global routing by 2.4 to 3.2 times the base,
+and repair at global route added 18,000 to 28,000 um2, against 10,300 in the base. The reduced revision
+needs a base about one point smaller, which the fixed die and the synthesized netlist leave no
+room for in these settings.
+
+Sign-off
+--------
+
+Both revisions were signed off with ``--record`` on the databases above, and the project's own
+checks ran on both layouts. ``svc_fast`` passed::
+
+    SIGNOFF PASS svc_fast: 31 passed; not applicable: levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - svc_fast
+   * - setup slack, ss (ns)
+     - +0.090 (tt +2.616, ff +3.302)
+   * - hold slack (ns)
+     - +0.101 (ff), +0.509 (ss)
+   * - shift setup, ss (ns)
+     - +15.086
+   * - clock skew, sign-off (ns)
+     - 0.201
+   * - register spread, clock report (ns)
+     - 0.152 (``sample_clk``, ss), 0.057 (``fabric_clk``, ss)
+   * - port skew (ns)
+     - 0.123
+   * - function's cells
+     - 440,661 um2, 44.8% of the free area
+   * - spare cells and ties
+     - 533 cells, 4,167.7 um2, farthest register 483.6 um
+   * - static drop (estimate)
+     - 0.64% (11.6 mV) at 123.5 mW
+   * - lines, branches; mutants, control mutants
+     - 99.5%, 98.5%; 96.7%, 95%
+
+``scan-sim``, ``reset-sim``, ``notch-check`` and ``clock-report`` with the target of 0.20 ns passed
+on ``svc_fast``.
+
+``svc_reduced_fast`` met setup and hold at every corner, with its pins equal to those of
+``svc_reduced`` and its netlist kept, but it is not signed off. Sign-off, the floorplan check and
+the clock report failed it::
+
+    SIGNOFF FAIL svc_reduced_fast (not signed off): 29 passed; failed: goals; open: electrical; not applicable: levels, faults, record
+    fail slew/func/ss_100C_1v60: 22 pins over; worst _36216_/B1 0.9754 ns (at most 0.75), u_coef.word[43]$_DFF_P_/D 0.9255 ns (at most 0.75)
+    fail free_utilisation_pct/max: 49.593 (at most 48.3)
+    check: FAIL  utilization 49.6% of 913790 um2 free, within 41.2% to 48.3%
+    clock-report: func ss_100C_1v60: FAIL, register skew over the target of 0.2 ns: sample_clk 0.494 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - svc_reduced_fast
+   * - setup slack, ss (ns)
+     - +0.031 (tt +2.466, ff +3.192)
+   * - hold slack (ns)
+     - +0.058 (worst of every mode and corner), +0.098 (func, ff)
+   * - shift setup, ss (ns)
+     - +14.776
+   * - clock skew, sign-off (ns)
+     - 0.542
+   * - register spread, clock report (ns)
+     - 0.494 (``sample_clk``, ss), 0.066 (``fabric_clk``, ss)
+   * - port skew (ns)
+     - 0.405
+   * - function's cells
+     - 453,175 um2, 49.6% of the free area
+   * - spare cells and ties
+     - 398 cells, 3,120.5 um2, farthest register 482.2 um
+   * - static drop (estimate)
+     - 0.62% (11.2 mV) at 125.5 mW
+
+``scan-sim`` and ``reset-sim`` passed on ``svc_reduced_fast``. The tree builder left the sample
+tree with 0.050 ns of skew before routing, and the register spread rose to 0.494 ns on the routed
+layout, around the passage that global routing overflowed.
+
+The routed repair had mended those pins in each of its rounds and undone every round, because
+each cost about 0.2 ns of setup by its own estimate. A scripted slew ECO on the routed database
+then repaired them in one step (132 buffers, 74 cells resized) and kept every change, but
+sign-off still read 19 pins over the limit (worst 1.022 ns), and 45 register clock pins rose over
+the 150 ps clock slew limit at tt, since the repair moved 2,278 cells and their wires were routed
+again. The ECO was therefore taken out, and the routed database before it is the best one.
