@@ -8,6 +8,9 @@ HANDOFF_LAYOUT_$(REDUCED) = $(REDUCED_DIR)
 HANDOFF_MODES = func shift
 HANDOFF_CLOCKS_func = fabric_clk sample_clk
 HANDOFF_CLOCKS_shift = shift_clk
+# Constraints of each mode that the standalone SDC is written from
+HANDOFF_SDC_func = $(SDC_FUNC)
+HANDOFF_SDC_shift = $(SDC_SHIFT)
 STA ?= sta
 STA_RUN = timeout --kill-after=10 $(CHECK_SECONDS) $(STA) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
@@ -87,7 +90,7 @@ endef
 # Standalone SDC: folder, mode, corner
 define handoff_sdc
 	CORNER=$(3) MODE=$(2) TOP=$(TOP) NETLIST=$(1)/final.v SPEF_FILE=$(1)/views/$(TOP)_$(3).spef \
-	    LIB_FILES="$(call HANDOFF_LIBS,$(3))" SDC_FILE=constraints/$(TOP)_$(2).sdc OUTPUT_FILE=$@ \
+	    LIB_FILES="$(call HANDOFF_LIBS,$(3))" SDC_FILE=$(HANDOFF_SDC_$(2)) OUTPUT_FILE=$@ \
 	    SOURCE_NOTE="the routed netlist $(TOP).v of $(notdir $(1)) (sha256 $$(sha256sum $(1)/final.v | cut -c1-12))" \
 	    $(STA_RUN) scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1; \
 	    status=$$?; grep '^handoff-sdc:' $(@:.sdc=.log) || tail -n 5 $(@:.sdc=.log); exit $$status
