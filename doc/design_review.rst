@@ -357,7 +357,9 @@ with the budgets and mode changes recomputed at a 10 ns sample clock. Five fault
      - The spare grid gives 533 spare and tie cells in the base and 398 in the reduced outline,
        which loses the east column. Removing the others is a change of logic.
      - minor
-     - The frozen comparison lists the spare cells as an exception with that reason.
+     - The reduced revision takes the nine clusters of the strip out. Sign-off's logic comparison
+       counts no change for cells that drive nothing and fails an exception that matches nothing,
+       so ``signoff/svc_reduced_fast.toml`` names none and says why.
      - sign-off's frozen check of ``svc_reduced_fast``
    * - S5
      - The SRAM read budget was given as 4.4 ns. 10 - 5.0 - 0.529 x 1.10 - 0.30 leaves about

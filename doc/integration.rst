@@ -637,6 +637,10 @@ outline.
      - in the spare-cell and metal-only ECO revisions only
      - in both revisions, placed before the function's cells
 
+``svc_reduced_fast`` is delivered but not signed off. Its function's cells take 49.6% of the free
+area against at most 48.3%, 22 pins are over the slew limit at ss, and its sample tree spreads
+wider than the speed grade's target (``runs/fast.rst``). Timing at every corner is met.
+
 The chip's floorplan and the trace averager need no change for the speed grade. What differs is
 the netlist, which is synthesized and laid out anew at 10 ns, the clock tree and the timing views.
 Note that the neighbours keep the same input and output delays in nanoseconds at both clocks, so
