@@ -10,6 +10,11 @@ otherwise. The settings that each decision left are in ``flow/fast_settings.tcl`
 The base
 --------
 
+.. image:: fast.png
+
+The picture of the routed base is drawn from its GDS by ``flow/layout_image.py`` (``make
+layout-picture`` in the speed grade's make, copied here).
+
 The first trial ran the 90 MHz revisions' settings, with the spare clusters fixed ahead of global
 placement. It met setup at sign-off with room to spare, but the floorplan check failed twice and
 sign-off's electrical check once::
