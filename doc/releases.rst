@@ -28,6 +28,10 @@ rebuilds it unchanged.
      - afec3e5
      - ``svc_spare``, ``svc_reduced_spare``, ``svc_metal``, ``svc_reduced_metal``
      - ``runs/release_1_2.rst``
+   * - 1.3, not declared
+     - run on 2a0298d
+     - ``svc_fast``, ``svc_reduced_fast`` (100 MHz speed grade)
+     - ``runs/release_1_3.rst``
 
 Figures on paths that touch the SRAMs, power and IR drop rest on the SRAMs' typical-only views
 and are estimates. This holds for the tables below.
@@ -268,3 +272,14 @@ The following is still open after release 1.2:
 - The clock report leaves out clock pins that a tie cell drives and prints their count under the
   name of spare flip-flops. Six of them in every revision are the SRAM macros' ``clk1`` pins of
   the unused second port, which are tied low since release 1.0 (``runs/spares.rst``).
+
+Release 1.3
+-----------
+
+Release 1.3 adds the 100 MHz speed grade, ``svc_fast`` and ``svc_reduced_fast``, with the function
+of release 1.2, as drop-ins for the 90 MHz revisions of each outline. Its targets and figures are in
+the README's table, and its layouts in ``runs/fast.rst``. ``svc_fast`` passes sign-off.
+``svc_reduced_fast`` meets timing but is open on utilization (49.6% against at most 48.3%), on
+22 pins over the slew limit at ss and on its clock tree's spread, so the release is not declared
+(``runs/release_1_3.rst``).
+

@@ -72,8 +72,10 @@ the speed grade. `svc_fast` passes sign-off. `svc_reduced_fast` is not signed of
 stand in `tb/pending` with their figures and causes (`runs/fast.rst`): its function's cells take
 49.6% of the free area against at most 48.3%, because the fast base's cells already take 48.2% of
 it, 22 pins are over the 0.75 ns slew limit at ss, and its sample tree's registers spread
-0.494 ns against the target of 0.20 ns. No release 1.3 run from a clean checkout has been
-recorded yet.
+0.494 ns against the target of 0.20 ns. A `make signoff` from a clean checkout of commit
+2a0298d passed the eight earlier revisions and their `--release` runs again with the same
+figures, gave SIGNOFF PASS for `svc_fast` and SIGNOFF OPEN for `svc_reduced_fast`, and was
+recorded before its last steps ended (`runs/release_1_3.rst`). Release 1.3 is not declared.
 
 The following items are open:
 
