@@ -192,7 +192,7 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - 444,829 base, 456,295 reduced (spares included)
    * - :doc:`release_1_3`
      - 2a0298d
-     - make signoff from a clean checkout: the eight earlier revisions and their four --release runs pass, svc_fast passes, svc_reduced_fast is open; recorded before the speed grade's --release runs and the hand-off ended
+     - make signoff from a clean checkout: the eight earlier revisions and their four --release runs pass, svc_fast passes with its --release run, svc_reduced_fast is open and fails its --release run; recorded before the hand-off ended
      - +0.932 / +0.164 / +0.930 / +0.084 / +0.930 / +0.053 / +0.930 / +0.047 / +0.090 / +0.031 (the eight of release 1.2, then base and reduced speed grade)
      - 0
      - +0.101 / +0.082 / +0.103 / +0.085 / +0.103 / +0.087 / +0.103 / +0.087 / +0.101 / +0.058

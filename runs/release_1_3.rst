@@ -110,9 +110,15 @@ floorplan check and the clock report fail it on the same utilization and on a re
 0.494 ns against the target of 0.20 ns, which ``tb/pending`` also lists. ``make signoff`` therefore
 ends with a failure status.
 
-What was not run to its end: this record was written at 04:10, while the run went on with the
-project's checks on both fast layouts, the ``--release`` runs of ``svc_fast`` and
-``svc_reduced_fast`` and ``make handoff``. The ``--release`` run of ``svc_reduced_fast`` cannot
-pass while it has open items. The hand-off of both fast revisions ran in the development build
-(17 files each, every view within the tolerance of the routed block), not in this run. Release
-1.3 is therefore not declared.
+The project's checks on both fast layouts followed: ``fast-check-bad-inputs`` passed (both bad
+inputs failed their checks), ``scan-sim``, ``reset-sim`` and ``notch-check`` passed on both, and
+the floorplan check and ``clock-report`` failed ``svc_reduced_fast`` as above. The ``--release``
+runs ended at 04:27::
+
+    SIGNOFF PASS svc_fast: 32 passed; not applicable: levels, faults                                                 (--release)
+    SIGNOFF FAIL svc_reduced_fast (not signed off): 30 passed; failed: electrical, goals; not applicable: levels, faults  (--release)
+
+The second fails as it must, since the release bars allow no open item. What was not run to its
+end: this record was written while ``make handoff`` was still running, so the hand-off of this run
+is not recorded. The hand-off of both fast revisions ran in the development build (17 files each,
+every view within the tolerance of the routed block). Release 1.3 is therefore not declared.

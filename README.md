@@ -74,8 +74,9 @@ stand in `tb/pending` with their figures and causes (`runs/fast.rst`): its funct
 it, 22 pins are over the 0.75 ns slew limit at ss, and its sample tree's registers spread
 0.494 ns against the target of 0.20 ns. A `make signoff` from a clean checkout of commit
 2a0298d passed the eight earlier revisions and their `--release` runs again with the same
-figures, gave SIGNOFF PASS for `svc_fast` and SIGNOFF OPEN for `svc_reduced_fast`, and was
-recorded before its last steps ended (`runs/release_1_3.rst`). Release 1.3 is not declared.
+figures, gave SIGNOFF PASS for `svc_fast` (also with `--release`) and SIGNOFF OPEN for
+`svc_reduced_fast`, and was recorded before its hand-off step ended (`runs/release_1_3.rst`).
+Release 1.3 is not declared.
 
 The following items are open:
 
