@@ -144,6 +144,61 @@ and repair at global route added 18,000 to 28,000 um2, against 10,300 in the bas
 needs a base about one point smaller, which the fixed die and the synthesized netlist leave no
 room for in these settings.
 
+Attempt 6: the base's placement kept
+------------------------------------
+
+A sixth attempt kept every cell of the fast base where it was, with the base's buffers, sizes and
+clock trees, so that only the cells of the strip had to move. It ran from a working copy of
+``flow/reduced.tcl`` that skips taking out the trees, the buffers and the chains, and legalizes
+the cells into the narrower rows before the power grid. A short placement script then legalized
+again round the new taps and repaired on placement estimates, and ``flow/global_route.tcl`` ran
+unchanged. These scripts were not kept in the flow, since none of the three variants below came
+under 48.3%. Utilization is the floorplan check's figure on each stage's DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - after placement repair
+     - setup at global route before repair (ns)
+     - setup at global route after repair (ns)
+     - overflow (gcells)
+     - utilization at global route
+   * - 6a, the legalizer moves the strip's cells west
+     - +0.206 ns, 48.2%
+     - -0.614 (tns -14.7)
+     - -0.145
+     - 2,336, then 2,866
+     - 50.4%
+   * - 6b, each row segment east of its last macro compressed in proportion, then legalized
+     - +0.297 ns, 48.2%
+     - -0.353 (tns -18.1)
+     - -0.016
+     - 2,152, then 2,320
+     - 50.1%
+   * - 6c, 6b with setup repaired at global route only beyond -0.30 ns
+     - as 6b
+     - -0.353
+     - -0.630
+     - 2,341
+     - 48.7%
+
+Keeping the base's buffers saved the area that the other attempts put back at the repair stage
+(20,400 um2 in attempt 1), but global routing needed as much repair as before. Variant 6b was also
+routed and repaired on its extracted wires with the revision's own scripts. Its repair's estimate
+read setup +0.040 ns and no pin over the slew limit, and the clock report on its routed DEF and
+extracted wires gave a register spread of 0.311 ns at ss, against 0.494 ns in attempt 5 and 0.152 ns
+in the base. It was not signed off, because it takes 50.1% of the free area.
+
+The cause is the east column beside the coefficient macros, which loses 37 um of its 270 um and
+holds the interpolators, the float stages and the output. In 100 um tiles from y = 1,000 um to
+1,800 um, the cells cover 58% of that column in the base and 69% in variant 6b, up to 78% in the
+tiles at x = 1,700 um. Most of the overflow lies there (770 of 2,320 gcells in one 200 um tile),
+and the paths through it are the ones that repair sizes up. Timing-driven placement cannot move
+that logic further west, where the macros are. Both revisions share one netlist, so the reduced
+revision can meet 48.3% only if the base's cells take about 44% of the base's free area, as the
+specification's pair of figures assumes, where the fast base takes 44.8%.
+
 Sign-off
 --------
 

@@ -199,6 +199,15 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - 553 / 773 / incremental / 1,106 fast base / 3,079 fast reduced
      - 0 sign-off (2 router markers on the notch pins in each)
      - 439,981 / 435,983 / 440,369 / 436,447 / 444,536 / 439,568 / 444,536 / 439,568 / 444,829 / 456,295
+   * - :doc:`fast`, attempt 6
+     - working copy of the reduced outline's scripts above b52d51e, not kept
+     - reduced speed grade with the base's placement kept: global route (6a, 6c), routed with its repair (6b)
+     - -0.145 / -0.016 / -0.630 at global route, +0.040 routed (6b, repair's estimate)
+     - -1.140 / -0.016 / -14.034
+     - +0.104 / +0.106 / +0.110
+     - 2,866 / 2,320 / 2,341
+     - 2 router markers on the notch pins (6b)
+     - 50.4% / 50.1% / 48.7% of the free area at global route
 
 Sign-off's main figures of the last whole run are kept in ``signoff.csv``, which
 ``signoff run --record`` writes.
