@@ -706,9 +706,13 @@ placer's own buffers and lets setup repair change only the cells of failing path
 
 The reduced revision has the base's cells in a free area 7% smaller, so the base's 440,661
 um\ :sup:`2` (44.8%) are already 48.2% of it, within 0.1 point of its upper bound, before the strip's
-repair adds anything. Five placements of the reduced revision added 9,500 to 34,000
-um\ :sup:`2` (``runs/fast.rst``), so the reduced revision misses 48.3% with the base as it
-stands. It would need a base about one point smaller, and this is listed as open.
+repair adds anything. Every placement of the reduced revision that was tried added 9,500 to
+34,000 um\ :sup:`2` of repair round the east column, which the strip narrows by 37 um of its
+270 um (``runs/fast.rst``). The reduced revision therefore gives that area back on its routed
+design. Each cell whose outputs have more than 0.10 ns of setup slack is taken down one drive
+strength, and keeps the smaller size only if its outputs still meet setup by 0.10 ns and stay
+within 80% of the slew limit. The clock network, latches, delay cells, ties, spares and the
+buffers of constant nets keep their sizes (``flow/downsize.tcl``).
 
 Clock trees
 ~~~~~~~~~~~
@@ -743,8 +747,8 @@ cell, as ``svc_reduced`` does from ``svc``. Placing it anew in the reduced core 
 chains stitched again, and at 90 MHz such a placement overflowed global routing. Going on from the
 base keeps the chains and lets sign-off's frozen check compare the netlist itself. The floorplan
 check holds every pin to those of ``svc_reduced``, which that frozen check does not compare. Its
-placement runs at a density of 0.70. Its routed repair leaves pins over the slew limit at ss in
-the crowded passage, and these are listed as open with its utilization.
+placement runs at a density of 0.70, and its routed design gives area back as the area budget
+describes.
 
 Known risks
 -----------

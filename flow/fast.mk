@@ -16,7 +16,7 @@ REDUCED_FAST_CONFIG = signoff/$(REDUCED_FAST).toml
 # from the fast base's final database.
 FAST_MAKE = $(MAKE) BUILD=$(FAST_DIR) RTL="$(METAL_RTL)" SDC_FUNC=$(FAST_SDC) \
     LAYOUT_SETTINGS=$(FAST_SETTINGS) PLACE_START=spared ROUTED_REPAIR=1 REDUCED=$(REDUCED_FAST) \
-    REDUCED_PLACE_DENSITY=$(REDUCED_FAST_PLACE_DENSITY)
+    REDUCED_PLACE_DENSITY=$(REDUCED_FAST_PLACE_DENSITY) REDUCED_DOWNSIZE=1
 
 # The reduced revision's placement density. At 0.65, the 90 MHz revision's, and at 0.60 global
 # routing ended 0.83 and 0.85 ns short of setup, on long detours round the crowded passage; at 0.70

@@ -11,6 +11,10 @@ REDUCED_VIEW_DIR = $(REDUCED_DIR)/views
 # global placement out of those rows.
 REDUCED_PLACE_DENSITY = 0.65
 
+# A revision that sets REDUCED_DOWNSIZE takes the routed design's cells with slack to spare down
+# in size for area (flow/downsize.tcl). The 90 MHz revision gives its slack back otherwise.
+REDUCED_DOWNSIZE ?=
+
 # The stages after the outline are the base's scripts on the reduced folder. The base's chains
 # are joined again after global placement from the list that the outline stage writes, and the
 # logic is kept as frozen by a setting that the outline stage stores in the database.
@@ -26,7 +30,7 @@ $(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_S
 $(eval $(call content_stamp,repair,flow/repair.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
 $(eval $(call content_stamp,cts,flow/cts.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
 $(eval $(call content_stamp,grt,flow/global_route.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
-$(eval $(call content_stamp,route,flow/route.tcl flow/reduced_route.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
+$(eval $(call content_stamp,route,flow/route.tcl flow/reduced_route.tcl $(if $(REDUCED_DOWNSIZE),flow/downsize.tcl) $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
 $(eval $(call content_stamp,final,flow/final.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
 $(eval $(call content_stamp,views,flow/views.tcl scripts/liberty_corner.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
 $(eval $(call content_stamp,gds,flow/gds.py,,$(REDUCED_STAMPS)))
@@ -57,11 +61,14 @@ $(REDUCED_DIR)/cts.odb: $(REDUCED_DIR)/repaired.odb $(REDUCED_STAMPS)/cts.sha256
 $(REDUCED_DIR)/grt.odb: $(REDUCED_DIR)/cts.odb $(REDUCED_STAMPS)/grt.sha256 $(LAYOUT_TIMING)
 	$(REDUCED_ENV) $(PNR_RUN) -log $(REDUCED_DIR)/grt.log flow/global_route.tcl
 
-# The routed design gets one more repair of slew and load on its extracted wires
+# The routed design gets one more repair of slew and load on its extracted wires, and with
+# REDUCED_DOWNSIZE a recovery of area
 $(REDUCED_DIR)/routed.odb: $(REDUCED_DIR)/grt.odb $(REDUCED_STAMPS)/route.sha256 $(LAYOUT_TIMING)
 	$(REDUCED_ENV) $(PNR_RUN) -log $(REDUCED_DIR)/route.log flow/route.tcl
 	$(REDUCED_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) \
 	    $(PNR_RUN) -log $(REDUCED_DIR)/route_repair.log flow/reduced_route.tcl
+	$(if $(REDUCED_DOWNSIZE),$(REDUCED_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) \
+	    $(PNR_RUN) -log $(REDUCED_DIR)/downsize.log flow/downsize.tcl)
 
 $(REDUCED_DIR)/final.odb $(REDUCED_DIR)/final.def $(REDUCED_DIR)/final.v $(REDUCED_VIEW_DIR)/$(TOP).lef &: \
     $(REDUCED_DIR)/routed.odb $(REDUCED_STAMPS)/final.sha256 $(LAYOUT_COMMON)

@@ -280,3 +280,44 @@ then repaired them in one step (132 buffers, 74 cells resized) and kept every ch
 sign-off still read 19 pins over the limit (worst 1.022 ns), and 45 register clock pins rose over
 the 150 ps clock slew limit at tt, since the repair moved 2,278 cells and their wires were routed
 again. The ECO was therefore taken out, and the routed database before it is the best one.
+
+Attempt 7: area given back on the routed design
+-----------------------------------------------
+
+The seventh attempt kept the committed flow of attempt 5 and gave area back on its routed design,
+where the extracted wires show which cells have slack to spare. The router's own power recovery
+had left every cell as it was, on ``svc_fast`` too (``tools/README.rst``). ``flow/downsize.tcl``
+takes each cell whose outputs meet setup by more than 0.10 ns down one drive strength, keeps the
+smaller size only if setup and 80% of the slew limit still hold, and then mends hold, routes every
+changed net again and repairs slew and load as the routed repair does. A first probe on attempt
+5's routed database, with a margin of 0.15 ns and every cell allowed, took 15,077 um2 off in three
+passes.
+
+Three sign-off runs on the development build each found one more kind of cell that must keep its
+size, and the script was changed after each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells taken down
+     - result
+     - change
+   * - 7a
+     - every buffer, gate and flip-flop, the clock network too
+     - hold -0.179 ns at ss in shift mode, from macro clock pins 0.96 ns late behind a shrunk
+       buffer of the tree; 489 hold buffers; stopped while routing
+     - the clock network, found from the clock pins back through buffers, inverters and clock
+       gates, keeps its 756 cells
+   * - 7b
+     - 6,613 cells, the clock network kept
+     - cell area 444,251 um2, 48.3% (48.275); sign-off failed 2 pins at 1.932 ns, the select of the
+       sample reset's test mux behind a ``buf_6`` of ``test_mode`` that became a ``buf_4``
+     - a cell whose outputs show no transition in the timer, as behind ``test_mode`` and
+       ``scan_en``, keeps its size
+   * - 7c
+     - 6,612 cells
+     - cell area 444,116 um2 (48.26%); sign-off failed 1 pin, ``u_delay.u_delay3.u_macro/din0[14]``
+       at 0.7545 ns, whose driver ``load_slew52529`` went from ``buf_2`` to ``buf_1``
+     - slew is read at every pin that a cell drives, not only at its output
+
