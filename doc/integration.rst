@@ -637,9 +637,9 @@ outline.
      - in the spare-cell and metal-only ECO revisions only
      - in both revisions, placed before the function's cells
 
-``svc_reduced_fast`` is delivered but not signed off. Its function's cells take 49.6% of the free
-area against at most 48.3%, 22 pins are over the slew limit at ss, and its sample tree spreads
-wider than the speed grade's target (``runs/fast.rst``). Timing at every corner is met.
+``svc_reduced_fast`` passes sign-off but is not signed off, because its sample tree's registers
+spread 0.542 ns at ss against the speed grade's target of 0.20 ns (``runs/fast.rst``). Setup and
+hold are met at every corner with that tree, and so are the port budgets.
 
 The chip's floorplan and the trace averager need no change for the speed grade. What differs is
 the netlist, which is synthesized and laid out anew at 10 ns, the clock tree and the timing views.

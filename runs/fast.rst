@@ -320,4 +320,56 @@ size, and the script was changed after each:
      - cell area 444,116 um2 (48.26%); sign-off failed 1 pin, ``u_delay.u_delay3.u_macro/din0[14]``
        at 0.7545 ns, whose driver ``load_slew52529`` went from ``buf_2`` to ``buf_1``
      - slew is read at every pin that a cell drives, not only at its output
+   * - 7d
+     - 6,570 cells
+     - cell area 444,194 um2 (48.27%), SIGNOFF PASS
+     - none
+
+Run 7d is the committed flow (``flow/downsize.tcl`` at commit 1318d44), whose stage runs after
+the routed repair of the reduced revision alone. The base keeps its figures, since
+``flow/layout.mk`` does not run the stage. Against attempt 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - attempt 5
+     - run 7d
+   * - sign-off verdict
+     - FAIL (goals), electrical open
+     - SIGNOFF PASS svc_reduced_fast: 31 passed
+   * - setup slack, ss (ns)
+     - +0.031 (tt +2.466, ff +3.192)
+     - +0.116 (tt +2.288, ff +3.079)
+   * - hold slack (ns)
+     - +0.058
+     - +0.121 (ff), +0.395 (ss)
+   * - shift setup, ss (ns)
+     - +14.776
+     - +14.400
+   * - pins over the slew limit at ss
+     - 22
+     - 0
+   * - function's cells
+     - 453,175 um2, 49.6%
+     - 441,073 um2, 48.27%
+   * - clock skew, sign-off (ns)
+     - 0.542
+     - 0.557
+   * - register spread, clock report (ns)
+     - 0.494
+     - 0.542
+   * - port skew (ns)
+     - 0.405
+     - 0.407
+   * - static drop (estimate)
+     - 0.62% at 125.5 mW
+     - 0.62% (11.2 mV) at 124.6 mW
+
+The register spread is still over the target, so ``clock-report`` fails ``svc_reduced_fast`` and
+the item stays in ``tb/pending``. The recovery keeps the clock network's cells, but the nets of
+each resized flip-flop are routed again, clock pins included. The spread comes from the tree that
+the reduced revision builds and routes round the east column, where the branches arrive about
+0.15 ns after the median, while the branches south of the delay macros arrive about 0.1 ns before
+it.
 
