@@ -208,6 +208,15 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - 2,866 / 2,320 / 2,341
      - 2 router markers on the notch pins (6b)
      - 50.4% / 50.1% / 48.7% of the free area at global route
+   * - :doc:`fast`, attempt 7
+     - 91c13db to 1318d44, on the development build
+     - area given back on the routed svc_reduced_fast: 7a stopped while routing, 7b and 7c signed off and failed one electrical item each, 7d signed off
+     - +0.116 (7d, sign-off)
+     - 0
+     - +0.121 (7d)
+     - 3,079 at global route (the flow of attempt 5)
+     - 0 sign-off (2 router markers on the notch pins)
+     - 444,194 (7d, spares included), 48.27% of the free area
 
 Sign-off's main figures of the last whole run are kept in ``signoff.csv``, which
 ``signoff run --record`` writes.
