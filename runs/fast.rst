@@ -325,7 +325,7 @@ size, and the script was changed after each:
      - cell area 444,194 um2 (48.27%), SIGNOFF PASS
      - none
 
-Run 7d is the committed flow (``flow/downsize.tcl`` at commit 1318d44), whose stage runs after
+Run 7d is the committed flow (``flow/downsize.tcl`` at commit 91c13db), whose stage runs after
 the routed repair of the reduced revision alone. The base keeps its figures, since
 ``flow/layout.mk`` does not run the stage. Against attempt 5:
 

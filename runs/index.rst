@@ -209,7 +209,7 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - 2 router markers on the notch pins (6b)
      - 50.4% / 50.1% / 48.7% of the free area at global route
    * - :doc:`fast`, attempt 7
-     - 91c13db to 1318d44, on the development build
+     - working tree above 9e6b1ce (7a to 7c), 91c13db (7d), on the development build
      - area given back on the routed svc_reduced_fast: 7a stopped while routing, 7b and 7c signed off and failed one electrical item each, 7d signed off
      - +0.116 (7d, sign-off)
      - 0
