@@ -367,9 +367,27 @@ the routed repair of the reduced revision alone. The base keeps its figures, sin
      - 0.62% (11.2 mV) at 124.6 mW
 
 The register spread is still over the target, so ``clock-report`` fails ``svc_reduced_fast`` and
-the item stays in ``tb/pending``. The recovery keeps the clock network's cells, but the nets of
-each resized flip-flop are routed again, clock pins included. The spread comes from the tree that
-the reduced revision builds and routes round the east column, where the branches arrive about
-0.15 ns after the median, while the branches south of the delay macros arrive about 0.1 ns before
-it.
+the item stays in ``tb/pending``. Measured without derates at ss on run 7d's databases, the
+sample clock's registers spread as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage and wires
+     - spread (ns)
+     - earliest and latest register
+   * - clock tree, placement wires
+     - 0.104
+     - ``u_output.trace_point3[29]``, ``u_unwrap_long.phase_previous[9]``
+   * - global route, global routing wires
+     - 0.498
+     - ``u_align.stream_history[850]``, ``u_coef.word[13]``
+   * - routed, extracted wires
+     - 0.572
+     - ``u_delay.det_out[11]``, ``u_coef.word[13]``
+
+The tree is balanced as built, and the global routes of its nets take it apart. They detour round
+the east column, where global routing overflows, and the late branches lie there. The recovery
+keeps the clock network's cells, but the nets of each resized flip-flop are routed again, clock
+pins included. The clock report's own figure on the final layout is 0.542 ns.
 
