@@ -386,8 +386,9 @@ sample clock's registers spread as follows:
      - 0.572
      - ``u_delay.det_out[11]``, ``u_coef.word[13]``
 
-The tree is balanced as built, and the global routes of its nets take it apart. They detour round
-the east column, where global routing overflows, and the late branches lie there. The recovery
+The tree is balanced as built, and the delays of its global routes take it apart. The late
+branches lie in the east column, where global routing overflows. The clock nets' routed lengths
+against their placement estimates were not measured. The recovery
 keeps the clock network's cells, but the nets of each resized flip-flop are routed again, clock
 pins included. The clock report's own figure on the final layout is 0.542 ns.
 
