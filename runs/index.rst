@@ -190,15 +190,6 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - 1,106 base, 3,079 reduced
      - 0 sign-off (2 router markers on the notch pins in each)
      - 444,829 base, 456,295 reduced (spares included)
-   * - :doc:`release_1_3`
-     - 2a0298d
-     - make signoff from a clean checkout: the eight earlier revisions and their four --release runs pass, svc_fast passes with its --release run, svc_reduced_fast is open and fails its --release run; recorded before the hand-off ended
-     - +0.932 / +0.164 / +0.930 / +0.084 / +0.930 / +0.053 / +0.930 / +0.047 / +0.090 / +0.031 (the eight of release 1.2, then base and reduced speed grade)
-     - 0
-     - +0.101 / +0.082 / +0.103 / +0.085 / +0.103 / +0.087 / +0.103 / +0.087 / +0.101 / +0.058
-     - 553 / 773 / incremental / 1,106 fast base / 3,079 fast reduced
-     - 0 sign-off (2 router markers on the notch pins in each)
-     - 439,981 / 435,983 / 440,369 / 436,447 / 444,536 / 439,568 / 444,536 / 439,568 / 444,829 / 456,295
    * - :doc:`fast`, attempt 6
      - working copy of the reduced outline's scripts above b52d51e, not kept
      - reduced speed grade with the base's placement kept: global route (6a, 6c), routed with its repair (6b)
@@ -217,6 +208,15 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - 3,079 at global route (the flow of attempt 5)
      - 0 sign-off (2 router markers on the notch pins)
      - 444,194 (7d, spares included), 48.27% of the free area
+   * - :doc:`release_1_3`
+     - 1318d44
+     - release 1.3: make signoff from a clean checkout, all ten revisions pass, then the six --release runs pass and make handoff; clock-report fails svc_reduced_fast on its register spread
+     - +0.932 / +0.164 / +0.930 / +0.084 / +0.930 / +0.053 / +0.930 / +0.047 / +0.090 / +0.116 (the eight of release 1.2, then base and reduced speed grade)
+     - 0
+     - +0.101 / +0.082 / +0.103 / +0.085 / +0.103 / +0.087 / +0.103 / +0.087 / +0.101 / +0.121
+     - 553 / 773 / incremental / 1,106 fast base / 3,079 fast reduced
+     - 0 sign-off (2 router markers on the notch pins in each)
+     - 439,981 / 435,983 / 440,369 / 436,447 / 444,536 / 439,568 / 444,536 / 439,568 / 444,829 / 444,194
 
 Sign-off's main figures of the last whole run are kept in ``signoff.csv``, which
 ``signoff run --record`` writes.
