@@ -13,10 +13,12 @@ REDUCED_FAST_CONFIG = signoff/$(REDUCED_FAST).toml
 # The speed grade runs the base's stages on its own folder, with its own constraints and settings.
 # It places the spare cells between the power grid and global placement, and repairs slew and load
 # on the routed base's extracted wires as the reduced revisions do. The reduced revision goes on
-# from the fast base's final database.
+# from the fast base's final database, and evens out its clock trees on the detailed routes
+# before its routed repair (flow/clock_balance.tcl).
 FAST_MAKE = $(MAKE) BUILD=$(FAST_DIR) RTL="$(METAL_RTL)" SDC_FUNC=$(FAST_SDC) \
     LAYOUT_SETTINGS=$(FAST_SETTINGS) PLACE_START=spared ROUTED_REPAIR=1 REDUCED=$(REDUCED_FAST) \
-    REDUCED_PLACE_DENSITY=$(REDUCED_FAST_PLACE_DENSITY) REDUCED_DOWNSIZE=1
+    REDUCED_PLACE_DENSITY=$(REDUCED_FAST_PLACE_DENSITY) REDUCED_DOWNSIZE=1 \
+    REDUCED_CLOCK_BALANCE=1
 
 # The reduced revision's placement density. At 0.65, the 90 MHz revision's, and at 0.60 global
 # routing ended 0.83 and 0.85 ns short of setup, on long detours round the crowded passage; at 0.70

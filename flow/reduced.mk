@@ -14,6 +14,10 @@ REDUCED_PLACE_DENSITY = 0.65
 # A revision that sets REDUCED_DOWNSIZE takes the routed design's cells with slack to spare down
 # in size for area (flow/downsize.tcl). The 90 MHz revision gives its slack back otherwise.
 REDUCED_DOWNSIZE ?=
+# A revision that sets REDUCED_CLOCK_BALANCE evens out its clock trees on the detailed routes
+# before the routed repair (flow/clock_balance.tcl). The 90 MHz revision's trees meet their
+# target as routed.
+REDUCED_CLOCK_BALANCE ?=
 
 # The stages after the outline are the base's scripts on the reduced folder. The base's chains
 # are joined again after global placement from the list that the outline stage writes, and the
@@ -30,7 +34,7 @@ $(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_S
 $(eval $(call content_stamp,repair,flow/repair.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
 $(eval $(call content_stamp,cts,flow/cts.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
 $(eval $(call content_stamp,grt,flow/global_route.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
-$(eval $(call content_stamp,route,flow/route.tcl flow/reduced_route.tcl $(if $(REDUCED_DOWNSIZE),flow/downsize.tcl) $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
+$(eval $(call content_stamp,route,flow/route.tcl $(if $(REDUCED_CLOCK_BALANCE),flow/clock_balance.tcl) flow/reduced_route.tcl $(if $(REDUCED_DOWNSIZE),flow/downsize.tcl) $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
 $(eval $(call content_stamp,final,flow/final.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
 $(eval $(call content_stamp,views,flow/views.tcl scripts/liberty_corner.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
 $(eval $(call content_stamp,gds,flow/gds.py,,$(REDUCED_STAMPS)))
@@ -62,9 +66,12 @@ $(REDUCED_DIR)/grt.odb: $(REDUCED_DIR)/cts.odb $(REDUCED_STAMPS)/grt.sha256 $(LA
 	$(REDUCED_ENV) $(PNR_RUN) -log $(REDUCED_DIR)/grt.log flow/global_route.tcl
 
 # The routed design gets one more repair of slew and load on its extracted wires, and with
-# REDUCED_DOWNSIZE a recovery of area
+# REDUCED_DOWNSIZE a recovery of area. With REDUCED_CLOCK_BALANCE its clock trees are evened out
+# on the detailed routes first.
 $(REDUCED_DIR)/routed.odb: $(REDUCED_DIR)/grt.odb $(REDUCED_STAMPS)/route.sha256 $(LAYOUT_TIMING)
 	$(REDUCED_ENV) $(PNR_RUN) -log $(REDUCED_DIR)/route.log flow/route.tcl
+	$(if $(REDUCED_CLOCK_BALANCE),$(REDUCED_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) \
+	    $(PNR_RUN) -log $(REDUCED_DIR)/clock_balance.log flow/clock_balance.tcl)
 	$(REDUCED_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) \
 	    $(PNR_RUN) -log $(REDUCED_DIR)/route_repair.log flow/reduced_route.tcl
 	$(if $(REDUCED_DOWNSIZE),$(REDUCED_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) \
