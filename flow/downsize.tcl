@@ -188,6 +188,18 @@ repair_on_extracted_wires $::env(RC_RULES) \
     -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations]
 global_connect
 
+# The routed repair runs only where a pin is over the limit itself, and on long nets sign-off's
+# extraction reads up to 13% more slew than the flow's: 0.837 ns against 0.740 ns on the 900 um
+# scan net into u_merge.high_scaled[25] (runs/fast.rst, attempt 8). So the last repair holds every
+# pin to the limit over 1.13, which it takes for the limit in this session alone.
+set routed_slew_limit 0.66
+set_max_transition $routed_slew_limit [current_design]
+repair_on_extracted_wires $::env(RC_RULES) \
+  [list -slew_margin 0 -cap_margin $cap_margin -case_ports] \
+  [list -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations]
+global_connect
+
 # Report the recovered design and count what the router left
 report_scenes routed
 report_check_types -max_slew -max_capacitance -max_fanout -violators
