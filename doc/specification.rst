@@ -750,6 +750,14 @@ check holds every pin to those of ``svc_reduced``, which that frozen check does 
 placement runs at a density of 0.70, and its routed design gives area back as the area budget
 describes.
 
+Its clock trees are built balanced on placement wires, but the global router takes the clock nets
+that cross the crowded east column round the congestion, and the tree builder's balance does not
+survive routing there (0.54 ns of register spread at ss). The reduced speed grade therefore evens
+out its routed trees on the extracted wires of the detailed route, before the routed repair, and
+then aligns the two trees' mean arrivals again with the delay cells at the fabric clock's port
+(``flow/clock_balance.tcl``, ``runs/fast.rst``, attempt 8). The routed repair then closes setup
+on the balanced trees. The target of the section Clock trees holds unchanged.
+
 Known risks
 -----------
 

@@ -392,3 +392,151 @@ against their placement estimates were not measured. The recovery
 keeps the clock network's cells, but the nets of each resized flip-flop are routed again, clock
 pins included. The clock report's own figure on the final layout is 0.542 ns.
 
+
+Attempt 8: the clock trees evened out on the routed wires
+---------------------------------------------------------
+
+The eighth attempt worked on the sample tree itself. Unless a line says otherwise, the spreads
+below were measured in ``laypnr`` sessions on the stage databases at ss, without derates, over
+the sample clock's 6,292 registers, as the clock report counts them. The trial scripts were
+working copies and are not kept. Only the stage of 8g is committed.
+
+Cause. The clock nets' global routes were compared, as the summed length of their route guides,
+right after the first global route of the grt stage and at the stage's end. After the first route
+the registers spread 0.219 ns. The stage's repair then routes the changed nets again, and the
+router also routes the nets round the congestion again (GRT-0752). After that the spread is
+0.498 ns. Fifty-three clock nets grew by more than 50 um. ``clknet_2_0_0__00391_``, the second
+level below the coefficient word gate, grew from 635 um to 1,927 um against a half-perimeter of
+355 um, and ``u_coef.word`` is the latest branch. The fabric trunk nets ``clknet_2_0_0_fabric_clk``
+and ``clknet_1_0_0_fabric_clk`` grew from 1,139 to 3,245 um and from 1,097 to 2,431 um. With every
+clock ideal at one latency, run 7d's routed design met setup by +0.081 ns at ss, against +0.019 ns
+with its propagated trees in the same session. So an even tree costs no setup in itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - what was changed
+     - result
+   * - 8a
+     - Before global routing, each clock net was given a maximum length (``set_net_routing
+       -max_length``) of 1.0 or 1.2 times its half-perimeter, scaled for fanout, plus 20 um.
+     - The routes and the figures came out identical: 0.498 ns at the end of the grt stage. The
+       global router does not read the setting.
+   * - 8b
+     - All nets were routed globally again from scratch at the end of the grt stage.
+     - 0.302 ns on the global routes, and setup went from -0.260 to -0.139 ns. After the
+       revision's routed stages it was 0.511 ns, with setup +0.009 ns and 444,491 um2.
+   * - 8c
+     - The router's tree repair (``repair_clock_tree``) ran on run 7d's final routed design,
+       judged by worst slack, by skew or by failing slack, and with ``-no_timing``.
+     - The tool took back every round (LPN-0062: the functional mode met setup and would miss it
+       by 0.20 to 0.23 ns). With the derates taken out, one round was kept: 0.572 to 0.319 ns.
+   * - 8d
+     - The tree repair ran on the global routes, in both modes, and then on the first global
+       routes in the functional mode alone.
+     - 0.488 to 0.349 ns by the tool's measure, and 0.524 ns after detailed routing. In the
+       functional mode alone it went from 0.231 to 0.119 ns, but the stage's repair and a new
+       route brought it back to 0.251 ns.
+   * - 8e
+     - The tree repair ran on the detailed routes before the routed repair, where setup still
+       misses, in the functional mode alone and judged by skew.
+     - In one session 0.496 to 0.279 ns, and then the rounds stopped. In a session that had read
+       the constraints before extraction it reached 0.174 ns. The result depended on the port
+       budgets in the session.
+   * - 8f
+     - As 8e, with ``-no_timing`` and six rounds.
+     - 0.117 ns at ss and 0.090 ns at ff, with setup at -0.241 ns before repair (-0.217 before
+       the tree repair).
+   * - 8g
+     - As 8f. Then the delay cells at the fabric clock's port were changed in place to align the
+       two trees' mean arrivals. After that came the routed repair and the area recovery.
+     - The mean gap went from -0.450 ns at ss and -0.216 ns at ff to +0.006 and -0.038 ns. The
+       clock report on the final routed design gave 0.142 ns (ss), 0.101 (tt) and 0.089 (ff) in
+       the functional mode, and 0.142, 0.101 and 0.108 ns in the shift mode. Setup was +0.015 ns
+       by the flow's measure, and the cells took 441,472 um2.
+
+The route of 8a to 8d does not work, because the spread comes back with each later routing step.
+The global estimate and extraction also disagree on which branches are early. Balancing on the
+detailed routes works. It must come before the routed repair: with setup met there, the tool
+refuses any round that costs setup, and with setup still missing, the repair closes it on the
+balanced tree afterwards. The functional mode must be the only one in the session, because with
+the shift clock present the tool took back the rounds that evened out the sample tree alone (8d).
+The shift mode drives both trees from one clock, so the stage then aligns the trees' means, as the
+clock tree stage did on placement wires.
+
+8g is the committed stage ``flow/clock_balance.tcl`` (commit a01f41a), which ``flow/reduced.mk``
+runs after the detailed route when ``REDUCED_CLOCK_BALANCE`` is set. Only ``flow/fast.mk`` sets
+it, so the 90 MHz revisions' stamps are unchanged.
+
+The committed stage gave the same database as 8g in the development build, at 8 threads. A
+sign-off run of its layout items (``--only``) failed one item::
+
+    fail slew/func/ss_100C_1v60: 3 pins over; worst u_merge.high_scaled[25]$_DFF_P_/SCD 0.8367 ns (at most 0.75), load_slew51968/X 0.8349 ns (at most 0.75)
+
+The net is a 900 um scan net from a ``buf_4`` at the south edge. The flow's extraction reads
+0.740 ns there, under the limit, so the routed repair, which runs only where a limit is broken,
+left it. Sign-off's 0.837 ns is 1.13 times the flow's figure. The area recovery's last repair
+(``flow/downsize.tcl``, commit 04dff01) therefore takes 0.66 ns, the limit over 1.13, for the
+limit in its own session. On the development database it mended 177 pins in two rounds with 32
+buffers, for 272 um2. Setup, hold and the clock report's spread did not change (0.142 ns at ss).
+
+The development build of commit 04dff01 was then taken through the layout items of sign-off
+(``--only``, everything but the function, bench and record checks, which the layout does not
+change) and the project's layout checks:
+
+.. code-block:: text
+
+    SIGNOFF PARTIAL svc_reduced_fast (not signed off): 18 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, rebuilt, levels, goals, faults, record
+    check: pass  utilization 48.0% of 913790 um2 free, within 41.2% to 48.3%
+    clock-report: func ss_100C_1v60: register skew within the target of 0.2 ns
+    clock-report: shift ss_100C_1v60: register skew within the target of 0.2 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 7d (commit 91c13db)
+     - attempt 8 (commit 04dff01)
+   * - setup slack, ss (ns)
+     - +0.116 (tt +2.288, ff +3.079)
+     - +0.082 (tt +2.298, ff +3.114)
+   * - hold slack (ns)
+     - +0.121 (ff), +0.395 (ss)
+     - +0.102 (ff), +0.396 (ss)
+   * - shift setup, ss (ns)
+     - +14.400
+     - +14.376
+   * - clock skew, sign-off (ns)
+     - 0.557
+     - 0.164
+   * - register spread, clock report, ``sample_clk`` (ns)
+     - 0.542 (ss)
+     - 0.142 (ss), 0.083 (tt), 0.065 (ff)
+   * - register spread, clock report, ``shift_clk`` (ns)
+     - 0.637 (ss), by the report's script on run 7d's routed database and the flow's extraction;
+       ``make clock-report`` stopped at the first failure
+     - 0.142 (ss), 0.083 (tt), 0.076 (ff)
+   * - trees' mean arrival, clock report, ss (ns)
+     - 3.154 ``sample_clk``, 3.528 ``fabric_clk``
+     - 3.107, 3.110
+   * - port skew (ns)
+     - 0.407
+     - 0.091
+   * - cell area, spares included (um2)
+     - 444,194
+     - 441,741
+   * - function's cells, floorplan check
+     - 48.27%
+     - 48.0% (438,621 um2)
+   * - placed cells
+     - 45,365
+     - 45,419
+   * - static drop (estimate)
+     - 0.62% (11.2 mV) at 124.6 mW
+     - 0.62% (11.2 mV) at 122.8 mW
+
+With the balanced trees, setup slack at ss is 0.034 ns lower and the cells take 2,453 um2 less.
+Why the routed repair and the area recovery came out smaller was not traced. The delay cells at the fabric port went from
+``clkdlybuf4s50_2``, ``clkdlybuf4s25_2`` and ``clkbuf_4`` to ``clkdlybuf4s25_2``,
+``clkdlybuf4s25_2`` and ``clkbuf_2``.

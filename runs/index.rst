@@ -208,6 +208,15 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - 3,079 at global route (the flow of attempt 5)
      - 0 sign-off (2 router markers on the notch pins)
      - 444,194 (7d, spares included), 48.27% of the free area
+   * - :doc:`fast`, attempt 8
+     - working copies (8a to 8f), a01f41a (8g), 04dff01 (slew repair), on the development build
+     - clock trees of svc_reduced_fast evened out: 8a to 8d on the global routes, 8e to 8g on the detailed routes; 04dff01 through sign-off's layout items (--only) and the project's layout checks
+     - +0.082 (04dff01, sign-off)
+     - 0
+     - +0.102 (04dff01)
+     - 3,079 at global route (the flow of attempt 5, unchanged)
+     - 0 sign-off (2 router markers on the notch pins)
+     - 441,741 (04dff01, spares included), 48.0% of the free area; register spread 0.142 ns at ss
    * - :doc:`release_1_3`
      - 1318d44
      - release 1.3: make signoff from a clean checkout, all ten revisions pass, then the six --release runs pass and make handoff; clock-report fails svc_reduced_fast on its register spread

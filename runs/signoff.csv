@@ -86,20 +86,20 @@ svc_reduced_eco,synth_cells,36273
 svc_reduced_eco,timed_endpoints,27301
 svc_reduced_eco,wire_length_um,1.91282e+06
 svc_reduced_fast,bench_points_per_kcycle,1000
-svc_reduced_fast,cell_area_um2,444194
+svc_reduced_fast,cell_area_um2,441741
 svc_reduced_fast,core_area_um2,3.41441e+06
 svc_reduced_fast,die_area_um2,3.43834e+06
 svc_reduced_fast,excepted_endpoints,496
 svc_reduced_fast,exceptions,10
-svc_reduced_fast,free_utilisation_pct,48.2685
-svc_reduced_fast,hold_slack_ns,0.12054
+svc_reduced_fast,free_utilisation_pct,48.0002
+svc_reduced_fast,hold_slack_ns,0.101764
 svc_reduced_fast,max_delays_ns,10
 svc_reduced_fast,period_ns,10
-svc_reduced_fast,power_mw,124.614
-svc_reduced_fast,setup_slack_ns,0.116222
+svc_reduced_fast,power_mw,122.845
+svc_reduced_fast,setup_slack_ns,0.081534
 svc_reduced_fast,synth_cells,38430
 svc_reduced_fast,timed_endpoints,27301
-svc_reduced_fast,wire_length_um,2.0999e+06
+svc_reduced_fast,wire_length_um,2.10707e+06
 svc_reduced_metal,bench_points_per_kcycle,1000
 svc_reduced_metal,cell_area_um2,439568
 svc_reduced_metal,core_area_um2,3.41441e+06
