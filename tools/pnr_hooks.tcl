@@ -26,3 +26,10 @@ proc repair_on_extracted_wires {rc_rules design_options route_options} {
   repair_routed_timing -skip_hold -extract_args [list -ext_model_file $rc_rules] \
     -design_args $design_options -route_args $route_options
 }
+
+# Even out standing routed clock trees on their extracted wires without regard to the data paths,
+# in rounds that the router judges by skew, and route and extract the changes
+proc balance_routed_clock_trees {max_skew rc_rules route_options} {
+  repair_clock_tree -max_skew $max_skew -no_timing -rounds 6 -more_rounds \
+    -extract_args [list -ext_model_file $rc_rules] -route_args $route_options
+}
