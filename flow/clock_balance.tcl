@@ -81,10 +81,9 @@ read_sdc -mode func $::env(SDC_FILE)
 report_functional before
 
 # Even out both trees on the extracted wires without regard to the data paths, whose setup misses
-# the routed repair closes next. Judged by the data paths (-judge_by skew), the rounds kept the
-# skew that the unrepaired paths seemed to want and stopped at 0.28 ns.
-repair_clock_tree -max_skew $clock_max_skew -no_timing -rounds 6 -more_rounds \
-  -extract_args [list -ext_model_file $::env(RC_RULES)] -route_args $route_options
+# the routed repair closes next. Judged by the data paths, the rounds kept the skew that the
+# unrepaired paths seemed to want and stopped at 0.28 ns.
+balance_routed_clock_trees $clock_max_skew $::env(RC_RULES) $route_options
 global_connect
 extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
 report_functional balanced
