@@ -397,14 +397,14 @@ Attempt 8: the clock trees evened out on the routed wires
 ---------------------------------------------------------
 
 The eighth attempt worked on the sample tree itself. Unless a line says otherwise, the spreads
-below were measured in ``laypnr`` sessions on the stage databases at ss, without derates, over
+below were measured in router sessions on the stage databases at ss, without derates, over
 the sample clock's 6,292 registers, as the clock report counts them. The trial scripts were
 working copies and are not kept. Only the stage of 8g is committed.
 
 Cause. The clock nets' global routes were compared, as the summed length of their route guides,
 right after the first global route of the grt stage and at the stage's end. After the first route
 the registers spread 0.219 ns. The stage's repair then routes the changed nets again, and the
-router also routes the nets round the congestion again (GRT-0752). After that the spread is
+router also routes the nets round the congestion again (``tools/README.rst``). After that the spread is
 0.498 ns. Fifty-three clock nets grew by more than 50 um. ``clknet_2_0_0__00391_``, the second
 level below the coefficient word gate, grew from 635 um to 1,927 um against a half-perimeter of
 355 um, and ``u_coef.word`` is the latest branch. The fabric trunk nets ``clknet_2_0_0_fabric_clk``
@@ -419,8 +419,9 @@ with its propagated trees in the same session. So an even tree costs no setup in
      - what was changed
      - result
    * - 8a
-     - Before global routing, each clock net was given a maximum length (``set_net_routing
-       -max_length``) of 1.0 or 1.2 times its half-perimeter, scaled for fanout, plus 20 um.
+     - Before global routing, each clock net was given a maximum length of 1.0 or 1.2 times its
+       half-perimeter, scaled for fanout, plus 20 um, by the router's net setting
+       (``tools/README.rst``).
      - The routes and the figures came out identical: 0.498 ns at the end of the grt stage. The
        global router does not read the setting.
    * - 8b
@@ -428,9 +429,9 @@ with its propagated trees in the same session. So an even tree costs no setup in
      - 0.302 ns on the global routes, and setup went from -0.260 to -0.139 ns. After the
        revision's routed stages it was 0.511 ns, with setup +0.009 ns and 444,491 um2.
    * - 8c
-     - The router's tree repair (``repair_clock_tree``) ran on run 7d's final routed design,
-       judged by worst slack, by skew or by failing slack, and with ``-no_timing``.
-     - The tool took back every round (LPN-0062: the functional mode met setup and would miss it
+     - The router's tree repair ran on run 7d's final routed design. It was judged by worst
+       slack, by skew or by failing slack, and also run without regard to the data paths.
+     - The tool took back every round (the functional mode met setup and would miss it
        by 0.20 to 0.23 ns). With the derates taken out, one round was kept: 0.572 to 0.319 ns.
    * - 8d
      - The tree repair ran on the global routes, in both modes, and then on the first global
@@ -445,7 +446,7 @@ with its propagated trees in the same session. So an even tree costs no setup in
        the constraints before extraction it reached 0.174 ns. The result depended on the port
        budgets in the session.
    * - 8f
-     - As 8e, with ``-no_timing`` and six rounds.
+     - As 8e, without regard to the data paths, in six rounds.
      - 0.117 ns at ss and 0.090 ns at ff, with setup at -0.241 ns before repair (-0.217 before
        the tree repair).
    * - 8g
@@ -465,7 +466,8 @@ the shift clock present the tool took back the rounds that evened out the sample
 The shift mode drives both trees from one clock, so the stage then aligns the trees' means, as the
 clock tree stage did on placement wires.
 
-8g is the committed stage ``flow/clock_balance.tcl`` (commit a01f41a), which ``flow/reduced.mk``
+8g is the committed stage ``flow/clock_balance.tcl`` (commit a01f41a, which calls the tree repair
+through the router hook of ``tools/pnr_hooks.tcl`` since commit 23fa12a), which ``flow/reduced.mk``
 runs after the detailed route when ``REDUCED_CLOCK_BALANCE`` is set. Only ``flow/fast.mk`` sets
 it, so the 90 MHz revisions' stamps are unchanged.
 
