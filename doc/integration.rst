@@ -637,9 +637,11 @@ outline.
      - in the spare-cell and metal-only ECO revisions only
      - in both revisions, placed before the function's cells
 
-``svc_reduced_fast`` passes sign-off but is not signed off, because its sample tree's registers
-spread 0.542 ns at ss against the speed grade's target of 0.20 ns (``runs/fast.rst``). Setup and
-hold are met at every corner with that tree, and so are the port budgets.
+Both speed grade revisions are signed off. ``svc_reduced_fast`` has its clock trees evened out on
+its detailed routes, and its sample tree's registers spread 0.142 ns at ss (``runs/fast.rst``,
+attempt 8). At ss its registers' mean latency is 3.107 ns on ``sample_clk`` and 3.110 ns on
+``fabric_clk``, against 3.010 ns and 3.022 ns in ``svc_fast`` (``make clock-report`` on the
+development builds of ``runs/fast.rst``), so balance the chip's tree to the revision in use.
 
 The chip's floorplan and the trace averager need no change for the speed grade. What differs is
 the netlist, which is synthesized and laid out anew at 10 ns, the clock tree and the timing views.

@@ -279,7 +279,9 @@ Release 1.3
 Release 1.3 adds the 100 MHz speed grade, ``svc_fast`` and ``svc_reduced_fast``, with the function
 of release 1.2, as drop-ins for the 90 MHz revisions of each outline. Its targets and figures are in
 the README's table, and its layouts in ``runs/fast.rst``. Both revisions pass sign-off, also with
-``--release``. ``svc_reduced_fast`` is not signed off, because its sample tree's registers spread
-0.542 ns at ss against the speed grade's target of 0.20 ns (``tb/pending``). It reaches 48.3% of
-the free area only after area recovery on its routed design (``flow/downsize.tcl``). The release
-run is recorded in ``runs/release_1_3.rst``.
+``--release``, and the project's own checks. ``svc_reduced_fast`` evens out its clock trees on its
+detailed routes (``flow/clock_balance.tcl``), so that its sample tree's registers spread 0.142 ns
+at ss against the speed grade's target of 0.20 ns. It reaches 48.0% of the free area after area
+recovery on its routed design (``flow/downsize.tcl``). The release is declared on commit 3a58d97,
+whose release run is recorded in ``runs/release_1_3.rst``. The first declaration, on commit
+1318d44, left ``svc_reduced_fast`` not signed off at a register spread of 0.542 ns.

@@ -217,7 +217,7 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - 3,079 at global route (the flow of attempt 5, unchanged)
      - 0 sign-off (2 router markers on the notch pins)
      - 441,741 (04dff01, spares included), 48.0% of the free area; register spread 0.142 ns at ss
-   * - :doc:`release_1_3`
+   * - :doc:`release_1_3`, first declaration
      - 1318d44
      - release 1.3: make signoff from a clean checkout, all ten revisions pass, then the six --release runs pass and make handoff; clock-report fails svc_reduced_fast on its register spread
      - +0.932 / +0.164 / +0.930 / +0.084 / +0.930 / +0.053 / +0.930 / +0.047 / +0.090 / +0.116 (the eight of release 1.2, then base and reduced speed grade)
@@ -226,6 +226,15 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - 553 / 773 / incremental / 1,106 fast base / 3,079 fast reduced
      - 0 sign-off (2 router markers on the notch pins in each)
      - 439,981 / 435,983 / 440,369 / 436,447 / 444,536 / 439,568 / 444,536 / 439,568 / 444,829 / 444,194
+   * - :doc:`release_1_3`
+     - 3a58d97
+     - release 1.3: make signoff from a clean checkout, all ten revisions pass with the project's own checks, then the six --release runs pass and make handoff
+     - +0.932 / +0.164 / +0.930 / +0.084 / +0.930 / +0.053 / +0.930 / +0.047 / +0.090 / +0.082 (the eight of release 1.2, then base and reduced speed grade)
+     - 0
+     - +0.101 / +0.082 / +0.103 / +0.085 / +0.103 / +0.087 / +0.103 / +0.087 / +0.101 / +0.102
+     - 553 / 773 / incremental / 1,106 fast base / 3,079 fast reduced
+     - 0 sign-off (2 router markers on the notch pins in each)
+     - 439,981 / 435,983 / 440,369 / 436,447 / 444,536 / 439,568 / 444,536 / 439,568 / 444,829 / 441,741
 
 Sign-off's main figures of the last whole run are kept in ``signoff.csv``, which
 ``signoff run --record`` writes.

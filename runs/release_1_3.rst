@@ -1,9 +1,9 @@
 Release 1.3: make signoff from a clean checkout
 ===============================================
 
-``make signoff`` ran on a fresh clone of commit 1318d44, beside the project's locked limits, with
+``make signoff`` ran on a fresh clone of commit 3a58d97, beside the project's locked limits, with
 an empty build folder, at 8 threads for the layout stages and 7 for each of the paired sign-off
-runs. It started at 06:51 and rebuilt releases 1.0 to 1.2 from the RTL to GDS before the speed
+runs. It started at 12:25 and rebuilt releases 1.0 to 1.2 from the RTL to GDS before the speed
 grade. The release 1.2 part ended as in ``release_1_2.rst``, and each figure below equals that
 release's to the last digit printed::
 
@@ -73,13 +73,15 @@ So the stage scripts that the speed grade shares with the 90 MHz revisions, and 
 stage that only the reduced speed grade runs, left all eight of their databases as they were.
 
 The speed grade was then synthesized and laid out from its own synthesis, and its two
-configurations were signed off side by side at 09:20::
+configurations were signed off side by side at 15:00::
 
     SIGNOFF PASS svc_fast: 32 passed; not applicable: levels, faults
     SIGNOFF PASS svc_reduced_fast: 32 passed; not applicable: levels, faults
 
-Every figure equals the development runs of ``fast.rst`` (run 7d for the reduced revision), and
-the record check passed for both.
+Every figure equals the development runs of ``fast.rst`` (attempt 8 for the reduced revision),
+and the record check passed for both. The record file of this commit still held run 7d's figures
+for ``svc_reduced_fast``, within the record check's 2% (0.2 ns on slack); it is renewed from the
+development build of the same flow in the commit that declares the release.
 
 .. list-table::
    :header-rows: 1
@@ -99,37 +101,50 @@ the record check passed for both.
      - 44.8%
      - 0.64%
    * - svc_reduced_fast
-     - +0.116
-     - +0.121
-     - 0.557
-     - 444,194
-     - 48.27%
+     - +0.082
+     - +0.102
+     - 0.164
+     - 441,741
+     - 48.0%
      - 0.62%
 
 The project's checks ran on all ten layouts. The floorplan, scan and spare check, ``notch-check``,
-``scan-sim`` and ``reset-sim`` passed on every one, and ``fast-check-bad-inputs`` passed (both of
-its bad inputs failed their checks). ``clock-report`` passed the eight 90 MHz revisions and
-``svc_fast``, whose sample tree's registers lie within 0.152 ns at ss against the target of
-0.20 ns. It failed ``svc_reduced_fast``, as ``tb/pending`` lists::
+``scan-sim``, ``reset-sim`` and ``clock-report`` passed on every one, and
+``fast-check-bad-inputs`` passed (both of its bad inputs failed their checks). On the speed grade
+the clock report held each clock's registers to the target of 0.20 ns at every corner in both
+modes. ``svc_fast``'s sample tree spreads 0.152 ns at ss, and ``svc_reduced_fast``'s spreads
+0.142 ns (0.083 ns at tt, 0.065 ns at ff, 0.142 ns for the shift clock at ss)::
 
-    clock-report: func ss_100C_1v60: FAIL, register skew over the target of 0.2 ns: sample_clk 0.542 ns
+    clock-report: func ss_100C_1v60: register skew within the target of 0.2 ns
+    clock-report: shift ss_100C_1v60: register skew within the target of 0.2 ns
 
-``make signoff`` therefore ends with a failure status.
-
-The ``--release`` runs of both revisions ended at 09:39::
+The ``--release`` runs of both revisions ended at 15:22::
 
     SIGNOFF PASS svc_fast: 32 passed; not applicable: levels, faults          (--release)
     SIGNOFF PASS svc_reduced_fast: 32 passed; not applicable: levels, faults  (--release)
 
-``make handoff`` then delivered all ten revisions by 09:50, 17 files each, whose checksum files
-verify. The view check passed 30 times (ten revisions at three corners, every port slack within
-0.030 ns looser and 0.100 ns tighter than the routed block's), and the SDC check passed all 60
-standalone SDC files in a bare timer session.
+``make handoff`` then delivered all ten revisions by 15:38, 17 files each, whose checksum files
+verify. The view check passed 30 times (ten revisions at three corners), and the SDC check passed
+all 60 standalone SDC files in a bare timer session. The run's log holds no failure.
 
-Release 1.3 is declared on commit 1318d44. ``svc_reduced_fast`` passes sign-off but is not signed
-off, since the project's clock report fails it on the register spread above. The item stays in
-``tb/pending`` with its cause (``fast.rst``). No metal fill was inserted and the density rules were
-not run, as in the earlier releases.
+Release 1.3 is declared on commit 3a58d97. All ten revisions are signed off, and ``tb/pending``
+lists no item. No metal fill was inserted and the density rules were not run, as in the earlier
+releases.
+
+Earlier runs
+------------
+
+A clean run of commit 1318d44 (06:51 to 09:50) gave the same figures for the
+eight 90 MHz revisions and ``svc_fast``, passed ``svc_reduced_fast``'s sign-off at +0.116 ns of
+setup and 48.27% of the free area, and delivered the hand-off. The clock report failed
+``svc_reduced_fast`` on a register spread of 0.542 ns at ss. Release 1.3 was first declared on that
+commit, with ``svc_reduced_fast`` not signed off. The clock trees are evened out on the routed
+wires since then (``fast.rst``, attempt 8).
+
+A clean run of commit 04dff01 was stopped during the 90 MHz revisions, because its stage calls the
+router's own command outside ``tools/``. Commit 3a58d97 calls it through the router hook, with the
+same databases in the development build. A clean run of commit a01f41a was stopped too, because the
+development build of that commit failed sign-off's slew item (``fast.rst``, attempt 8).
 
 An earlier clean run of commit 2a0298d passed the same eight revisions and ``svc_fast``, and left
 ``svc_reduced_fast`` open on utilization, slew and its register spread, before the area recovery of

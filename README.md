@@ -24,25 +24,24 @@ for the 90 MHz revision of the same outline, with the same die, pins, pin order 
 targets are those of the specification, with the port budgets kept in the same nanoseconds and
 the SRAM power for the IR-drop figure scaled to 8.9 mW per 512x32 macro and 5.6 mW per 256x32
 macro. Its figures come from the whole sign-off runs of release 1.3 (`runs/release_1_3.rst`).
-Both revisions give SIGNOFF PASS. `svc_reduced_fast` is not signed off all the same, because its
-sample tree's registers spread wider than the speed grade's target, which the project's clock
-report holds.
+Both revisions give SIGNOFF PASS and pass the project's own checks, among them the clock report's
+register spread target of 0.20 ns.
 
 | target | specification | svc | svc_reduced | svc_fast | svc_reduced_fast |
 | --- | --- | --- | --- | --- | --- |
-| sample clock | 90 MHz, setup at ss_100C_1v60 with 5% OCV and 3% uncertainty | setup slack +0.932 ns (tt +3.144, ff +3.774) | +0.164 ns (tt +2.639, ff +3.489) | setup slack +0.090 ns (tt +2.616, ff +3.302), at 100 MHz | +0.116 ns (tt +2.288, ff +3.079), at 100 MHz |
-| fabric clock, scan shift | 50 MHz, 25 MHz | met in both modes, shift setup +15.226 ns at ss | met, shift setup +14.046 ns at ss | met in both modes, shift setup +15.086 ns at ss | met, shift setup +14.400 ns at ss |
-| hold | ss and ff, 50 ps uncertainty | +0.101 ns (ff), +0.498 ns (ss) | +0.082 ns (ff), +0.456 ns (ss) | +0.101 ns (ff), +0.509 ns (ss) | +0.121 ns (ff), +0.395 ns (ss) |
-| port budgets | ADC 5.0 ns, sweep 4.4 ns, AHB 10 ns, trace 4.4 ns | met, port skew 0.075 ns | met, port skew 0.109 ns | met in the same nanoseconds, port skew 0.123 ns | met, port skew 0.407 ns |
-| clock skew | no target of its own, the tree builder is set to 0.10 ns | 0.137 ns (sign-off) | 0.158 ns | 0.201 ns (sign-off), registers within 0.152 ns at ss against the speed grade's target of 0.20 ns (clock report) | 0.557 ns (sign-off), registers within 0.542 ns at ss, over the target of 0.20 ns (open) |
+| sample clock | 90 MHz, setup at ss_100C_1v60 with 5% OCV and 3% uncertainty | setup slack +0.932 ns (tt +3.144, ff +3.774) | +0.164 ns (tt +2.639, ff +3.489) | setup slack +0.090 ns (tt +2.616, ff +3.302), at 100 MHz | +0.082 ns (tt +2.298, ff +3.114), at 100 MHz |
+| fabric clock, scan shift | 50 MHz, 25 MHz | met in both modes, shift setup +15.226 ns at ss | met, shift setup +14.046 ns at ss | met in both modes, shift setup +15.086 ns at ss | met, shift setup +14.376 ns at ss |
+| hold | ss and ff, 50 ps uncertainty | +0.101 ns (ff), +0.498 ns (ss) | +0.082 ns (ff), +0.456 ns (ss) | +0.101 ns (ff), +0.509 ns (ss) | +0.102 ns (ff), +0.396 ns (ss) |
+| port budgets | ADC 5.0 ns, sweep 4.4 ns, AHB 10 ns, trace 4.4 ns | met, port skew 0.075 ns | met, port skew 0.109 ns | met in the same nanoseconds, port skew 0.123 ns | met, port skew 0.091 ns |
+| clock skew | no target of its own, the tree builder is set to 0.10 ns | 0.137 ns (sign-off) | 0.158 ns | 0.201 ns (sign-off), registers within 0.152 ns at ss against the speed grade's target of 0.20 ns (clock report) | 0.164 ns (sign-off), registers within 0.142 ns at ss, after the routed trees are evened out |
 | modes | functional and scan shift, full scan, clock gating | 16 chains, 6,560 scan flip-flops, 26 clock gates, `scan-sim` passes | the same chains, `scan-sim` passes | the same chains and clock gates, `scan-sim` passes | the same chains, `scan-sim` passes |
-| utilization (`scripts/check_floorplan.tcl`, final DEF) | 44% in the base outline, 47% after the strip | 44.7% (439,981 um2 over 983,314 um2 free) | 47.7% (435,983 um2 over 913,790 um2 free) | 44.8% (440,661 um2 of the function's cells, spares apart) | 48.3% (441,073 um2 of the function's cells, spares apart), after area recovery on the routed design |
+| utilization (`scripts/check_floorplan.tcl`, final DEF) | 44% in the base outline, 47% after the strip | 44.7% (439,981 um2 over 983,314 um2 free) | 47.7% (435,983 um2 over 913,790 um2 free) | 44.8% (440,661 um2 of the function's cells, spares apart) | 48.0% (438,621 um2 of the function's cells, spares apart), after area recovery on the routed design |
 | outline | L in a square box with a notch of about a quarter, die area at most 3,508,129 um2 | L with a notch of 1,092.96 x 899.24 um (0.28 S2), 3,508,129 um2 of bounding box | the same notch, east strip of 37.26 um, 3,438,341 um2 | the die and every pin of `svc` (sign-off's frozen check) | the die and every pin of `svc_reduced` (floorplan check) |
 | routing layers | met1 to met4 for signals | met1 to met4, no signal on met5 | the same | met1 to met4, no signal on met5 | the same |
-| static IR drop (estimate) | 3% a rail, 8 mW per 512x32 and 5 mW per 256x32 macro | 0.58% (10.4 mV) at 110.4 mW | 0.56% (10.0 mV) at 110.2 mW | 0.64% (11.6 mV) at 123.5 mW, with 8.9 and 5.6 mW a macro | 0.62% (11.2 mV) at 124.6 mW |
+| static IR drop (estimate) | 3% a rail, 8 mW per 512x32 and 5 mW per 256x32 macro | 0.58% (10.4 mV) at 110.4 mW | 0.56% (10.0 mV) at 110.2 mW | 0.64% (11.6 mV) at 123.5 mW, with 8.9 and 5.6 mW a macro | 0.62% (11.2 mV) at 122.8 mW |
 | throughput | one point per sample | 1,000 points per 1,000 cycles on the workload run | the same netlist | 1,000 points per 1,000 cycles | the same netlist |
 | latency | at most 56 cycles beyond `LEAD` | 32 + detector skew, 40 at skew 8 (bench run `+test=skew`) | the same netlist | the same, by the release 1.2 bench at 10 ns | the same netlist |
-| size | about 38,000 cells | 35,399 at synthesis, 42,661 placed with tree, repair and taps | 43,118 placed | 38,430 at synthesis, 44,930 placed | 45,365 placed |
+| size | about 38,000 cells | 35,399 at synthesis, 42,661 placed with tree, repair and taps | 43,118 placed | 38,430 at synthesis, 44,930 placed | 45,419 placed |
 | DRC, LVS, antennas | clean | clean, with two router markers where the notch pins touch the outline (`runs/l_outline.rst`) | clean, with the same two router markers | clean, with the same two router markers | clean, with the same two router markers |
 | coverage and mutants | 90% of lines and branches, 85% and 70% of mutants caught | 99.5% of lines, 98.5% of branches, 100% and 95% of mutants | the same bench | 99.5% of lines, 98.5% of branches, 96.7% and 95% of mutants | the same bench |
 
@@ -67,15 +66,15 @@ figures are given in [doc/releases.rst](doc/releases.rst).
 
 ## Status
 
-Release 1.3 is the current release. It was declared on commit 1318d44, after a `make signoff`
-from a clean checkout of that commit gave SIGNOFF PASS for all ten revisions, passed the
-`--release` runs of the spare-cell, metal-only and speed grade revisions and delivered the
-hand-off of all ten (`runs/release_1_3.rst`). The eight 90 MHz revisions came out with the figures
-of release 1.2 (commit afec3e5, `runs/release_1_2.rst`). `svc_reduced_fast` is not signed off,
-because the project's clock report measures a spread of 0.542 ns across its sample tree's
-registers at ss against the speed grade's target of 0.20 ns. The item stands in `tb/pending` with
-its cause (`runs/fast.rst`). Its function's cells take 48.27% of the free area, within the bound
-of 48.3%, after area recovery on the routed design.
+Release 1.3 is the current release. It is declared on commit 3a58d97, after a `make signoff`
+from a clean checkout of that commit gave SIGNOFF PASS for all ten revisions with the project's
+own checks, passed the `--release` runs of the spare-cell, metal-only and speed grade revisions
+and delivered the hand-off of all ten (`runs/release_1_3.rst`). The eight 90 MHz revisions came
+out with the figures of release 1.2 (commit afec3e5, `runs/release_1_2.rst`). An earlier
+declaration on commit 1318d44 left `svc_reduced_fast` not signed off, because its sample tree's
+registers spread 0.542 ns at ss. Its trees are now evened out on the detailed routes
+(`flow/clock_balance.tcl`, `runs/fast.rst`, attempt 8), and they spread 0.142 ns. `tb/pending`
+lists no item.
 
 The following items are open:
 
@@ -117,10 +116,14 @@ The following items are open:
 - The clock report counts the clock pins that a tie cell drives apart from the registers, the
   spare flip-flops on one line and the SRAM macros' six unused `clk1` pins on another
   (`runs/spares.rst`).
-- `svc_reduced_fast`'s sample tree spreads 0.104 ns after it is built and 0.498 ns on its global
-  routes, whose late branches lie in the crowded east column (`runs/fast.rst`).
-- `svc_reduced_fast` reaches 48.3% only by taking 6,570 cells with slack to spare down one drive
-  strength on its routed design, within 0.03 point of the bound (`runs/fast.rst`).
+- `svc_reduced_fast`'s trees come apart on their global routes (0.50 ns of spread), where the
+  router leads clock nets round the crowded east column. The router's own tree repair evens them
+  out on the detailed routes, before the routed repair. Run later, with setup met, the tool
+  takes back every round, so a later change to the routed layout has no tree repair to fall back
+  on (`runs/fast.rst`, attempt 8).
+- `svc_reduced_fast` reaches 48.0% by taking cells with slack to spare down one drive strength on
+  its routed design. Its last routed repair holds slew to 0.66 ns, since sign-off's extraction
+  read up to 13% more slew than the flow's on a long net (`runs/fast.rst`).
 
 The figures of the open items of releases 1.1 and 1.2 are given in
 [doc/releases.rst](doc/releases.rst).
