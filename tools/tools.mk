@@ -24,8 +24,10 @@ SIM_RUN = $(SIM) sim $(SIM_OPTIONS)
 # Place and route
 PNR_OPTIONS = -no_init -no_splash -exit -threads $(THREADS)
 PNR_RUN = $(PNR) $(PNR_OPTIONS)
-# Procs of the layout scripts that take the router's own commands
-export PNR_HOOKS = $(abspath tools/pnr_hooks.tcl)
+# Procs of the layout scripts that take the router's own commands; every stage that sources the
+# layout settings sources them too, so they belong in each stage's content stamp
+LAYOUT_HOOKS = tools/pnr_hooks.tcl
+export PNR_HOOKS = $(abspath $(LAYOUT_HOOKS))
 
 # Equivalence
 # The RTL reference has no scan_out, and the job generator takes scan_out off a copy of the netlist.
