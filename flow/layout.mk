@@ -37,9 +37,10 @@ LAYOUT_COMMON = $(SRAM_VIEWS)
 LAYOUT_TIMING = $(LAYOUT_COMMON) $(STAMPS)/sdc.sha256
 
 # Content stamps of the stages
-# A stage's stamp holds the scripts that it runs, sources or reads.
-# A revision's own settings file, named in LAYOUT_SETTINGS, counts as one of the scripts.
-LAYOUT_SCRIPTS = flow/load.tcl flow/settings.tcl $(LAYOUT_SETTINGS)
+# A stage's stamp holds the scripts that it runs, sources or reads, the router hooks that the
+# load script sources included. A revision's own settings file, named in LAYOUT_SETTINGS, counts
+# as one of the scripts.
+LAYOUT_SCRIPTS = flow/load.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(LAYOUT_SETTINGS)
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/svc.pins $(LAYOUT_SCRIPTS)))
 $(eval $(call content_stamp,scan,flow/scan_swap.tcl $(LAYOUT_SCRIPTS)))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(LAYOUT_SCRIPTS)))
@@ -47,7 +48,7 @@ $(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_S
 $(eval $(call content_stamp,repair,flow/repair.tcl $(LAYOUT_SCRIPTS)))
 $(eval $(call content_stamp,cts,flow/cts.tcl $(LAYOUT_SCRIPTS)))
 $(eval $(call content_stamp,grt,flow/global_route.tcl $(LAYOUT_SCRIPTS)))
-$(eval $(call content_stamp,route,flow/route.tcl $(if $(ROUTED_REPAIR),flow/reduced_route.tcl) $(LAYOUT_SCRIPTS)))
+$(eval $(call content_stamp,route,flow/route.tcl $(if $(ROUTED_REPAIR),flow/reduced_route.tcl) $(if $(ROUTED_DOWNSIZE),flow/downsize.tcl) $(LAYOUT_SCRIPTS)))
 $(eval $(call content_stamp,final,flow/final.tcl $(LAYOUT_SCRIPTS)))
 $(eval $(call content_stamp,views,flow/views.tcl scripts/liberty_corner.tcl $(LAYOUT_SCRIPTS)))
 $(eval $(call content_stamp,gds,flow/gds.py))
@@ -99,11 +100,14 @@ $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/repaired.odb $(STAMPS)/cts.sha256 $(LAYOUT_
 $(LAYOUT_DIR)/grt.odb: $(LAYOUT_DIR)/cts.odb $(STAMPS)/grt.sha256 $(LAYOUT_TIMING)
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/grt.log flow/global_route.tcl
 
-# A revision that repairs slew and load on its extracted wires sets ROUTED_REPAIR=1
+# A revision that repairs slew and load on its extracted wires sets ROUTED_REPAIR=1, and one that
+# also gives area back on them by downsizing sets ROUTED_DOWNSIZE=1
 $(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/grt.odb $(STAMPS)/route.sha256 $(LAYOUT_TIMING)
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/route.log flow/route.tcl
 	$(if $(ROUTED_REPAIR),$(LAYOUT_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) \
 	    $(PNR_RUN) -log $(LAYOUT_DIR)/route_repair.log flow/reduced_route.tcl)
+	$(if $(ROUTED_DOWNSIZE),$(LAYOUT_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) \
+	    $(PNR_RUN) -log $(LAYOUT_DIR)/downsize.log flow/downsize.tcl)
 
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(VIEW_DIR)/$(TOP).lef &: \
     $(LAYOUT_DIR)/routed.odb $(STAMPS)/final.sha256 $(LAYOUT_COMMON)
