@@ -42,6 +42,9 @@ lassign $notch_corner notch_x notch_y
 set width [expr {[$die dx] * $scale}]
 set height [expr {[$die dy] * $scale}]
 set legs [list [list 0 0 $width $notch_y] [list $notch_x $notch_y $width $height]]
+if {[$block getDieAreaPolygon] ne "" && [lsearch -exact [[$block getDieAreaPolygon] getPoints] [list [$die xMin] [$die yMin]]] < 0} {
+  set legs [list [list $notch_x 0 $width $notch_y] [list 0 $notch_y $width $height]]
+}
 set source [open $abstract.full]
 set target [open $abstract w]
 set in_obs 0

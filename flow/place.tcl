@@ -60,12 +60,21 @@ foreach port {LO HI} {
   repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/$port
 }
 
-# Pull the ties of the delay macros' port 1 into the row under the macros
+# Pull the ties of the delay macros' port 1 into the tie rows on the side that port 1 faces, one
+# row in from the band's outer edge
 set block [ord::get_db_block]
-set tie_row_y [expr {[[$block getCoreArea] yMin] + 2720}]
+set core_y [[$block getCoreArea] yMin]
+set band [expr {[dbu $halo] + $tie_rows * 2720}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $delay_master} {
     continue
+  }
+  set box [$inst getBBox]
+  lassign [[$inst findITerm csb1] getAvgXY] found pin_x pin_y
+  if {$pin_y < ([$box yMin] + [$box yMax]) / 2} {
+    set tie_row_y [expr {$core_y + int(ceil(([$box yMin] - $band - $core_y) / 2720.0)) * 2720}]
+  } else {
+    set tie_row_y [expr {$core_y + int(floor(([$box yMax] + $band - 2720 - $core_y) / 2720.0)) * 2720}]
   }
   foreach iterm [$inst getITerms] {
     if {![regexp {^(csb1|clk1|addr1)} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {

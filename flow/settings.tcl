@@ -20,8 +20,10 @@ set notch_width [expr {0.28 / 0.48}]
 set notch_height 0.48
 set notch_area_max 0.28
 set core_margin_x 2.76
-# Notch of the frozen outline, width and height in um, which both revisions keep
+# Notch of the frozen outline, width and height in um, which both revisions keep, and the corner
+# of the square that it takes (northwest or southwest)
 set notch_frozen {1092.96 899.24}
+set notch_corner northwest
 set core_margin_y 2.72
 
 # Floorplan: utilization over the free area of the L core
@@ -35,6 +37,8 @@ set east_keepout 60.0
 set west_gap 15.0
 # Rows under the delay macros for their port-1 ties; an area of rows under 14 um loses its taps
 set tie_rows 6
+# Edge along which the delay row runs: south, north, or notch (the notch's inner horizontal edge)
+set delay_row south
 set delay_channel 55.0
 set channel_min 40.0
 set pair_gap 30.0
