@@ -33,8 +33,9 @@ proc overlaps {a b} {
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
-# Outline: an L, the square less the notch at the northwest. The reduced revision (OUTLINE=reduced)
-# gives up a strip along the east edge, so its die is narrower than the square by the strip's width.
+# Outline: an L, the square less the notch at the corner that the settings give. The reduced
+# revision (OUTLINE=reduced) gives up a strip along the east edge, so its die is narrower than the
+# square by the strip's width.
 set reduced [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "reduced"}]
 set die [$block getDieArea]
 set side [um [$die dy]]
@@ -50,23 +51,28 @@ while {[gets $source line] >= 0} {
   }
 }
 close $source
-set notch_corner {}
+set inner_corner {}
 if {[llength $outline] == 6} {
   foreach point $outline {
     lassign $point x y
     if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
-      set notch_corner $point
+      set inner_corner $point
     }
   }
 }
 set l_shape 0
-if {$notch_corner ne ""} {
-  lassign $notch_corner corner_x corner_y
-  set expected [list [list 0 0] [list 0 $corner_y] [list $corner_x $corner_y] [list $corner_x [$die yMax]] \
-    [list [$die xMax] [$die yMax]] [list [$die xMax] 0]]
+if {$inner_corner ne ""} {
+  lassign $inner_corner corner_x corner_y
+  if {$notch_corner eq "southwest"} {
+    set expected [list [list $corner_x 0] [list $corner_x $corner_y] [list 0 $corner_y] [list 0 [$die yMax]] \
+      [list [$die xMax] [$die yMax]] [list [$die xMax] 0]]
+  } else {
+    set expected [list [list 0 0] [list 0 $corner_y] [list $corner_x $corner_y] [list $corner_x [$die yMax]] \
+      [list [$die xMax] [$die yMax]] [list [$die xMax] 0]]
+  }
   set l_shape [expr {[lsort $outline] eq [lsort $expected]}]
 }
-check $l_shape [format "die is an L with the notch at the northwest, outline %s" $outline]
+check $l_shape [format "die is an L with the notch at the %s, outline %s" $notch_corner $outline]
 if {!$l_shape} {
   exit 1
 }
@@ -77,7 +83,13 @@ if {$reduced} {
 }
 set notch_x [um $corner_x]
 set notch_y [um $corner_y]
-set notch [odb::new_Rect 0 [expr {$corner_y - round($core_margin_y * 1000)}] [expr {$corner_x + round($core_margin_x * 1000)}] [$die yMax]]
+if {$notch_corner eq "southwest"} {
+  set notch [odb::new_Rect 0 0 [expr {$corner_x + round($core_margin_x * 1000)}] [expr {$corner_y + round($core_margin_y * 1000)}]]
+  set notch_depth $notch_y
+} else {
+  set notch [odb::new_Rect 0 [expr {$corner_y - round($core_margin_y * 1000)}] [expr {$corner_x + round($core_margin_x * 1000)}] [$die yMax]]
+  set notch_depth [expr {$side - $notch_y}]
+}
 set rows_in_notch 0
 set core_box {}
 foreach row [$block getRows] {
@@ -92,7 +104,7 @@ foreach row [$block getRows] {
     set core_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
   }
 }
-check [expr {$rows_in_notch == 0}] [format "notch %.2f x %.2f um holds no rows" $notch_x [expr {$side - $notch_y}]]
+check [expr {$rows_in_notch == 0}] [format "notch %.2f x %.2f um holds no rows" $notch_x $notch_depth]
 # Macros by name, with their sides and keep-outs
 set macros {}
 foreach inst [$block getInsts] {
@@ -122,6 +134,9 @@ proc macro_named {master_name pattern} {
   }
   return {}
 }
+# Port 0's control faces the passage: north of a row along the south edge or the notch's edge,
+# south of a row along the north edge
+set control_side [expr {$delay_row eq "north" ? "south" : "north"}]
 set delays {}
 foreach index {0 1 2 3} facing {east west east west} {
   set inst [macro_named $delay_master "*delay$index*"]
@@ -131,9 +146,11 @@ foreach index {0 1 2 3} facing {east west east west} {
   }
   lappend delays $inst
   set box [$inst getBBox]
-  check [expr {[$box getDY] > [$box getDX] && [pin_side $inst csb0] eq "north" && [pin_side $inst {din0[0]}] eq $facing}] \
-    "delay macro $index upright, port-0 control north, port-0 data $facing ([$inst getOrient])"
+  check [expr {[$box getDY] > [$box getDX] && [pin_side $inst csb0] eq $control_side && [pin_side $inst {din0[0]}] eq $facing}] \
+    "delay macro $index upright, port-0 control $control_side, port-0 data $facing ([$inst getOrient])"
 }
+# The coefficient macros' port-0 data faces the passage
+set coef_data_side [expr {$notch_corner eq "southwest" ? "north" : "south"}]
 foreach name {coef_lo coef_hi} {
   set inst [macro_named $coef_master "*$name*"]
   if {$inst eq ""} {
@@ -141,8 +158,8 @@ foreach name {coef_lo coef_hi} {
     continue
   }
   set box [$inst getBBox]
-  check [expr {[$box getDX] > [$box getDY] && [pin_side $inst {din0[0]}] eq "south" && [pin_side $inst csb0] eq "east"}] \
-    "$name macro flat, port-0 data south, control east ([$inst getOrient])"
+  check [expr {[$box getDX] > [$box getDY] && [pin_side $inst {din0[0]}] eq $coef_data_side && [pin_side $inst csb0] eq "east"}] \
+    "$name macro flat, port-0 data $coef_data_side, control east ([$inst getOrient])"
   set coef_box($name) $box
 }
 if {[llength $delays] == 4} {
@@ -153,21 +170,36 @@ if {[llength $delays] == 4} {
   set gap_west [um [[lindex $boxes 1] xMax]]
   set gap_east [um [[lindex $boxes 2] xMin]]
   set rows_level [expr {[llength [lsort -unique [lmap box $boxes {$box yMin}]]] == 1}]
-  set lift [expr {[um [[lindex $boxes 0] yMin]] - [um [lindex $core_box 1]]}]
+  switch $delay_row {
+    north { set lift [expr {[um [lindex $core_box 3]] - [um [[lindex $boxes 0] yMax]]}]; set lift_edge "below the core's north edge" }
+    notch { set lift [expr {[um [[lindex $boxes 0] yMin]] - $notch_y}]; set lift_edge "above the notch" }
+    default { set lift [expr {[um [[lindex $boxes 0] yMin]] - [um [lindex $core_box 1]]}]; set lift_edge "above the core" }
+  }
   check [expr {$rows_level && [tcl::mathfunc::min {*}$channels] >= $channel_min && $gap >= 2 * $halo - 0.5}] \
-    [format "delay row level, %.1f um above the core, channels %.2f and %.2f um, pair gap %.2f um" $lift {*}$channels $gap]
+    [format "delay row level, %.1f um %s, channels %.2f and %.2f um, pair gap %.2f um" $lift $lift_edge {*}$channels $gap]
   set tie_count 0
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= [[lindex $boxes 0] yMin] && [$box xMin] <= [[lindex $boxes 0] xMin] && [$box xMax] >= [[lindex $boxes 3] xMax]} {
+    if {$delay_row eq "north"} {
+      set beside [expr {[$box yMin] >= [[lindex $boxes 0] yMax]}]
+    } else {
+      set beside [expr {[$box yMax] <= [[lindex $boxes 0] yMin]}]
+    }
+    if {$beside && [$box xMin] <= [[lindex $boxes 0] xMin] && [$box xMax] >= [[lindex $boxes 3] xMax]} {
       incr tie_count
     }
   }
-  check [expr {$tie_count >= $tie_rows}] "$tie_count tie rows run under the whole delay row"
+  set tie_side [expr {$delay_row eq "north" ? "over" : "under"}]
+  check [expr {$tie_count >= $tie_rows}] "$tie_count tie rows run $tie_side the whole delay row"
 }
 if {[info exists coef_box(coef_lo)] && [info exists coef_box(coef_hi)]} {
-  set stacked [expr {[$coef_box(coef_hi) yMin] > [$coef_box(coef_lo) yMax] && abs([um [$coef_box(coef_lo) xMin]] - $notch_x - $halo) < 1}]
-  set channel [um [expr {[$coef_box(coef_hi) yMin] - [$coef_box(coef_lo) yMax]}]]
+  set upper coef_hi
+  set lower coef_lo
+  if {$notch_corner eq "southwest"} {
+    lassign [list $lower $upper] upper lower
+  }
+  set stacked [expr {[$coef_box($upper) yMin] > [$coef_box($lower) yMax] && abs([um [$coef_box(coef_lo) xMin]] - $notch_x - $halo) < 1}]
+  set channel [um [expr {[$coef_box($upper) yMin] - [$coef_box($lower) yMax]}]]
   check [expr {$stacked && abs($channel - $coef_channel) < 1}] [format "coefficient macros stacked against the notch, channel %.2f um" $channel]
 }
 foreach inst $macros {
@@ -214,7 +246,12 @@ foreach inst [$block getInsts] {
 }
 check [expr {$intruders == 0}] "$intruders cells inside a macro halo or the notch"
 lassign $core_box x0 y0 x1 y1
-set core_l [expr {[um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]] - [um [expr {[$notch xMax] - $x0}]] * [um [expr {$y1 - [$notch yMin]}]]}]
+if {$notch_corner eq "southwest"} {
+  set notch_core_top [expr {$y0 + int(ceil(double([$notch yMax] - $y0) / 2720)) * 2720}]
+  set core_l [expr {[um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]] - [um [expr {[$notch xMax] - $x0}]] * [um [expr {$notch_core_top - $y0}]]}]
+} else {
+  set core_l [expr {[um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]] - [um [expr {[$notch xMax] - $x0}]] * [um [expr {$y1 - [$notch yMin]}]]}]
+}
 set free [expr {$core_l - $macro_area}]
 # The reduced revision keeps the base's cells in the free area less the strip, so its aim is the
 # base's over the share that remains.
@@ -327,6 +364,8 @@ check [expr {$in_strip eq ""}] [format "no macro in the %.1f um east strip %s" $
 
 # Pins on their edges, in the order of the pin file, and clear of the strip
 set coef_east [expr {max([um [$coef_box(coef_lo) xMax]], [um [$coef_box(coef_hi) xMax]])}]
+set row_south [um [[lindex $boxes 0] yMin]]
+set row_north [um [[lindex $boxes 0] yMax]]
 set order [dict create]
 set source [open $pin_file]
 while {[gets $source line] >= 0} {
@@ -353,14 +392,28 @@ dict for {edge groups} $order {
       set box [[lindex [$bterm getBPins] 0] getBBox]
       set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
       set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-      switch $edge {
-        west { set ok [expr {$x < 1 && $y < $notch_y}]; set along $y }
-        east { set ok [expr {$x > $width - 1}]; set along $y }
-        north { set ok [expr {$y > $side - 1 && $x > $coef_east && $x <= $side - $east_keepout}]; set along $x }
-        south { set ok [expr {$y < 1 && $x > $gap_west - 5 && $x < $gap_east + 5}]; set along $x }
-        notch_south { set ok [expr {abs($y - $notch_y) < 1 && $x < $notch_x}]; set along $x }
-        notch_east { set ok [expr {abs($x - $notch_x) < 1 && $y > $notch_y}]; set along $y }
-        default { set ok 0; set along 0 }
+      if {$notch_corner eq "southwest"} {
+        # The ADC pins face the passage between the notch and the delay row, or between the row
+        # and the north edge
+        switch $edge {
+          west { set ok [expr {$x < 1 && $y > $notch_y && ($delay_row eq "north" ? $y < $row_south : $y > $row_north)}]; set along $y }
+          east { set ok [expr {$x > $width - 1}]; set along $y }
+          north { set ok [expr {$y > $side - 1}]; set along $x }
+          south { set ok [expr {$y < 1 && $x > $notch_x}]; set along $x }
+          notch_south { set ok [expr {abs($y - $notch_y) < 1 && $x < $notch_x}]; set along $x }
+          notch_east { set ok [expr {abs($x - $notch_x) < 1 && $y < $notch_y}]; set along $y }
+          default { set ok 0; set along 0 }
+        }
+      } else {
+        switch $edge {
+          west { set ok [expr {$x < 1 && $y < $notch_y}]; set along $y }
+          east { set ok [expr {$x > $width - 1}]; set along $y }
+          north { set ok [expr {$y > $side - 1 && $x > $coef_east && $x <= $side - $east_keepout}]; set along $x }
+          south { set ok [expr {$y < 1 && $x > $gap_west - 5 && $x < $gap_east + 5}]; set along $x }
+          notch_south { set ok [expr {abs($y - $notch_y) < 1 && $x < $notch_x}]; set along $x }
+          notch_east { set ok [expr {abs($x - $notch_x) < 1 && $y > $notch_y}]; set along $y }
+          default { set ok 0; set along 0 }
+        }
       }
       if {$edge ne "east" && $x > $strip_x} {
         set ok 0
@@ -371,7 +424,11 @@ dict for {edge groups} $order {
       set previous $along
     }
   }
-  check [expr {$misplaced eq ""}] "pins on the $edge edge in order [lrange $misplaced 0 3]"
+  set shown $edge
+  if {$notch_corner eq "southwest" && $edge eq "notch_south"} {
+    set shown notch_north
+  }
+  check [expr {$misplaced eq ""}] "pins on the $shown edge in order [lrange $misplaced 0 3]"
 }
 set unlisted {}
 foreach bterm [$block getBTerms] {

@@ -47,17 +47,25 @@ proc offenders {list} {
   return [join $shown ", "]
 }
 
-# Expected outline: the bounding box of the DEF less the frozen notch at its northwest corner
+# Expected outline: the bounding box of the DEF less the frozen notch at the corner that the
+# settings give
 set dbu_per_um [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 lassign $notch_frozen notch_width notch_height
 set notch_x [expr {round($notch_width * $dbu_per_um)}]
-set notch_y [expr {[$die yMax] - round($notch_height * $dbu_per_um)}]
-set notch [list [$die xMin] $notch_y $notch_x [$die yMax]]
-set expected [list [list 0 0] [list 0 $notch_y] [list $notch_x $notch_y] [list $notch_x [$die yMax]] \
-  [list [$die xMax] [$die yMax]] [list [$die xMax] 0]]
-puts [format "notch-check: %s, bounding box %.2f x %.2f um, notch %.2f x %.2f um" $::env(DEF_FILE) \
-  [expr {[$die dx] / double($dbu_per_um)}] [expr {[$die dy] / double($dbu_per_um)}] $notch_width $notch_height]
+if {$notch_corner eq "southwest"} {
+  set notch_y [expr {round($notch_height * $dbu_per_um)}]
+  set notch [list [$die xMin] [$die yMin] $notch_x $notch_y]
+  set expected [list [list $notch_x 0] [list $notch_x $notch_y] [list 0 $notch_y] [list 0 [$die yMax]] \
+    [list [$die xMax] [$die yMax]] [list [$die xMax] 0]]
+} else {
+  set notch_y [expr {[$die yMax] - round($notch_height * $dbu_per_um)}]
+  set notch [list [$die xMin] $notch_y $notch_x [$die yMax]]
+  set expected [list [list 0 0] [list 0 $notch_y] [list $notch_x $notch_y] [list $notch_x [$die yMax]] \
+    [list [$die xMax] [$die yMax]] [list [$die xMax] 0]]
+}
+puts [format "notch-check: %s, bounding box %.2f x %.2f um, notch %.2f x %.2f um at the %s" $::env(DEF_FILE) \
+  [expr {[$die dx] / double($dbu_per_um)}] [expr {[$die dy] / double($dbu_per_um)}] $notch_width $notch_height $notch_corner]
 check [expr {[$die dy] == round($die_side * $dbu_per_um) && [$die xMin] == 0 && [$die yMin] == 0}] \
   "bounding box is $die_side um high from the origin"
 
@@ -302,7 +310,11 @@ if {[info exists ::env(LEF_FILE)] && $::env(LEF_FILE) ne ""} {
   set height [expr {[$die dy] * $scale}]
   check [expr {[llength $size] == 2 && abs([lindex $size 0] - $width) < 0.001 && abs([lindex $size 1] - $height) < 0.001}] \
     "abstract SIZE $size equals the bounding box"
-  set notch [list 0 [expr {$notch_y * $scale}] [expr {$notch_x * $scale}] $height]
+  if {$notch_corner eq "southwest"} {
+    set notch [list 0 0 [expr {$notch_x * $scale}] [expr {$notch_y * $scale}]]
+  } else {
+    set notch [list 0 [expr {$notch_y * $scale}] [expr {$notch_x * $scale}] $height]
+  }
   set found {}
   foreach item $boxes {
     lassign $item kind layer corners
