@@ -153,7 +153,7 @@ early: $(EARLY_DESIGN)
 
 # Continuous integration
 # The layout flow runs through global placement, and early sign-off and equivalence take the
-# design that it placed. The speed grade's base follows the same way.
+# design that it placed. The speed grade's base and the southwest derivative follow the same way.
 CI_SIGNOFF_ONLY = lock,design,bench,coverage,mutants
 CI_LAYOUT = place $(CI_CHECKS)
 
@@ -165,13 +165,15 @@ ci:
 	$(MAKE) early EARLY_DESIGN=$(PLACED_DEF)
 	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) fast-ci
+	$(MAKE) southwest-ci
 
 # Sign-off
 # The project's own checks run even where the command fails, and either failure fails the target.
 # The reduced revision is built from the base's final database and signed off after it. The ECO
 # revisions of release 1.1 follow from the routed databases of both, the spare-cell and metal-only
 # ECO revisions of release 1.2 from those. The speed grade of release 1.3 is built from its own
-# synthesis, and the release bars of the newest revisions and the hand-off come last.
+# synthesis, as is the southwest derivative of release 1.4, and the release bars of the newest
+# revisions and the hand-off come last.
 signoff: $(LAYOUT_FINAL)
 	status=0; signoff run $(SIGNOFF_CONFIG) || status=$$?; \
 	$(MAKE) layout-check LAYOUT_CHECK_DEF=$(BUILD)/final.def || status=1; \
@@ -182,6 +184,8 @@ signoff: $(LAYOUT_FINAL)
 	$(MAKE) metal-release || status=1; \
 	$(MAKE) fast-signoff || status=1; \
 	$(MAKE) fast-release || status=1; \
+	$(MAKE) southwest-signoff || status=1; \
+	$(MAKE) southwest-release || status=1; \
 	$(MAKE) -j3 handoff || status=1; \
 	exit $$status
 
@@ -199,3 +203,6 @@ include flow/fast.mk
 
 clean:
 	rm -rf $(BUILD)
+
+# Release 1.4: the derivative with the notch at the southwest corner
+include flow/southwest.mk

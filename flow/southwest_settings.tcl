@@ -1,0 +1,20 @@
+# Layout settings of svc_southwest, read after flow/settings.tcl
+
+# Floorplan
+# The notch takes the southwest corner, and the delay row runs along the north edge, where the
+# first global routes of both candidates found it better (runs/southwest.rst).
+set notch_corner southwest
+set delay_row north
+
+# Placement
+# The release 1.2 netlist places at 44.8% of the free area, about 0.2 point under the floorplan
+# check's bound, so timing-driven placement keeps none of its own buffers and sizes.
+set place_keep_resize 0
+
+# Timing repair
+# Setup repair changes only the cells of failing paths, which keeps it off the paths that meet.
+set setup_repair_scope failing
+
+# Routed repair
+# Setup slack beyond 1% of the sample period is given back for area.
+set routed_recover_margin 0.111

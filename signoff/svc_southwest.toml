@@ -1,0 +1,102 @@
+# svc sign-off configuration, derivative with the notch at the southwest corner: release 1.2's
+# function, laid out again for the chip whose sweep-control block sits at that corner
+include = ["signoff/svc.limits.toml", "signoff/svc_southwest.sources.toml"]
+design = "eco/ratio_design.json"
+patience = 3
+
+# the release 1.2 RTL synthesized at 11.111 ns is the reference for equivalence
+[files]
+synth = "build/svc_southwest/synth.v"
+def = "build/svc_southwest/final.def"
+gds = "build/svc_southwest/final.gds"
+
+# every interface keeps its side and the base's order along it, so the chip's neighbours keep the
+# order of their routes; the floorplan check holds the sides and spans of the new outline
+[frozen]
+start = "build/svc/final.def"
+keep = ["pin_order"]
+except = ["sweep_start", "sweep_dir", "trace_point3[0]"]
+reason = "the notch's edges come at another place in the walk round the outline, so the two notch pins and the first east pin after the corner have other neighbours; the floorplan check holds each of them on its edge and in the pin file's order"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/svc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/svc_shift.sdc"]
+
+# kit macros, with the run-time LEF copies that carry antenna gate areas on their inputs
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/svc_southwest/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/svc_southwest/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# scan added after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
+
+# inputs with no function
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave answers every burst as single transfers, serves every protection level alike, and tells a transfer from IDLE or BUSY by htrans[1] alone"
+
+# the fabric reset is released synchronously by the bus, so it has the AHB budget
+[[timing.port]]
+name = ["fabric_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
+# scan ports in operation: the chip ties scan_in and leaves scan_out open, so a short budget
+# on each chain's own clock is enough
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# scan shift budgets, a quarter of the shift period each way
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
+reason = "the SRAM views ask for 0.04 ns on address and mask pins, which no cell meets, so the SDC's limit holds them"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["sample_rst_n"]
+modes = ["func"]
+reason = "the sample reset pin feeds only its synchroniser in the sample domain and the synchroniser that returns the reset state to the fabric domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.req", "u_cdc.ack", "u_cdc.running", "u_cdc.awake"]
+reason = "the hand-over's request and acknowledge, the returned running state and the fabric reset state are levels that hold until the other side has seen them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_write", "u_cdc.held_index", "u_cdc.held_data", "u_cdc.held_address", "u_cdc.held_ratio", "u_cdc.held_grid_step", "u_cdc.held_lead", "u_cdc.held_skew"]
+reason = "the held command, address, data and settings change only when a new request starts, and the sample side reads them only on a request taken from the request synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.answer_data", "u_cdc.answer_error"]
+reason = "the answer holds while the acknowledge is high, and the fabric side reads it only when the acknowledge synchroniser shows it"
+
+# the committed feed points equal the ones that the power grid stage writes
+[[rebuilt]]
+committed = "signoff/svc_southwest.sources.toml"
+built = "build/svc_southwest/power_sources.toml"
