@@ -189,10 +189,8 @@ repair_on_extracted_wires $::env(RC_RULES) \
 global_connect
 
 # The routed repair runs only where a pin is over the limit itself, and on long nets sign-off's
-# extraction reads up to 13% more slew than the flow's: 0.837 ns against 0.740 ns on the 900 um
-# scan net into u_merge.high_scaled[25] (runs/fast.rst, attempt 8). So the last repair holds every
-# pin to the limit over 1.13, which it takes for the limit in this session alone.
-set routed_slew_limit 0.66
+# extraction reads more slew than the flow's, so the last repair holds every pin to the settings'
+# routed slew limit, which it takes for the limit in this session alone.
 set_max_transition $routed_slew_limit [current_design]
 repair_on_extracted_wires $::env(RC_RULES) \
   [list -slew_margin 0 -cap_margin $cap_margin -case_ports] \

@@ -127,6 +127,11 @@ set route_setup_allowance 0.111
 set route_iterations 64
 # Setup slack kept in hand where a routed design gives slack back for area
 set routed_recover_margin 0.05
+# Slew limit of the last repair after that recovery (flow/downsize.tcl). On long nets sign-off's
+# extraction reads up to 13% more slew than the flow's, 0.837 ns against 0.740 ns on the 900 um
+# scan net into u_merge.high_scaled[25] (runs/fast.rst, attempt 8), so the limit is 0.75 ns over
+# 1.13.
+set routed_slew_limit 0.66
 
 # Fill cells
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
