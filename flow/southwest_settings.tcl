@@ -18,3 +18,7 @@ set setup_repair_scope failing
 # Routed repair
 # Setup slack beyond 1% of the sample period is given back for area.
 set routed_recover_margin 0.111
+# On the bus net that runs 775 um down the pair gap, where the halos leave no row for a repeater,
+# sign-off's extraction read 0.752 ns of slew where the flow's read 0.653 ns, 15% more, so the
+# last repair after the recovery holds the limit over 1.2.
+set routed_slew_limit 0.62
