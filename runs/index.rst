@@ -235,6 +235,24 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - 553 / 773 / incremental / 1,106 fast base / 3,079 fast reduced
      - 0 sign-off (2 router markers on the notch pins in each)
      - 439,981 / 435,983 / 440,369 / 436,447 / 444,536 / 439,568 / 444,536 / 439,568 / 444,829 / 441,741
+   * - :doc:`southwest`, floorplans
+     - working tree above 72eaeda
+     - svc_southwest, floorplans (a) and (b) with the 90 MHz settings to global route; (b) stopped on setup
+     - +0.583 (a), -0.799 (b), at global route
+     - 0 (a), -4.142 (b)
+     - +0.075 (a), +0.123 (b)
+     - 805 (a), 1,277 (b)
+     - not routed
+     - 451,796 (a, spares included), 45.7% of the free area
+   * - :doc:`southwest`, kept floorplan
+     - working tree above 72eaeda (first sign-off), 70701b1 (final), on the development build
+     - svc_southwest, floorplan (a) with its own settings: whole sign-off before and after area recovery on the routed design and the routed slew limit of 0.62 ns
+     - +0.590 first, +0.179 final (sign-off)
+     - 0
+     - +0.115 first, +0.125 final
+     - 731
+     - 0 sign-off (2 router markers)
+     - 444,827 first, 431,005 final (spares included), 43.5% of the free area; register spread 0.202 ns at ss
 
 Sign-off's main figures of the last whole run are kept in ``signoff.csv``, which
 ``signoff run --record`` writes.
