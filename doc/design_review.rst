@@ -374,6 +374,67 @@ sign-off figures give at 10 ns; the port budgets inside the block (5.0 ns for th
 crossing and reset bounds; the 25 MHz shift mode; the static drop with macro and logic power scaled
 to 100 MHz (about 0.65% against 3%, an estimate); and the spare reach, which slew sets.
 
+Review of the southwest derivative
+----------------------------------
+
+The plan of ``svc_southwest`` was worked through against the specification, the budgets and the
+geometry of ``svc``'s floorplan before its layout began, by reading and arithmetic. Three faults
+were shown, and two budgets were found tight but not over.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The clock enters at the leg's south edge. With the coefficient stack filling the leg up to
+       x = 1,603 um, the trunk climbs the east column and runs west along the passage, about
+       2.6 mm in floorplan (a). In (b) the delay macros cover 673 of the leg's 780 um top, so
+       the trunk shares the east channel or the east gap with 160 to 190 other nets, about 3.1
+       to 3.4 mm. A spread target taken from a trunk of about 2,000 um would be a third too
+       short, and (b) invites the global-route detour of the reduced speed grade.
+     - serious
+     - The trunk is stated for each candidate, and the spread target (0.22 ns at every corner)
+       is derived for the kept floorplan (a) in :doc:`specification`, section Derivative clock
+       trees.
+     - ``make clock-report`` on ``svc_southwest`` with that target; the spread after the tree,
+       at global route and routed in ``runs/southwest.rst``
+   * - D2
+     - Only the passage's height, about 250 um of the west edge, faces logic. Spread over the
+       whole 973.76 um at 8.7 um pitch, about 81 of the 112 ADC pins would face the row's 15 um
+       west gap, which has 49 vertical tracks.
+     - minor
+     - The ADC pins take the passage's height at 1.36 um pitch, the bottom of the west edge
+       above the notch in (a).
+     - the floorplan check's west-edge rule (between the notch and the delay row); the
+       global-route congestion map
+   * - D3
+     - Release 1.2's spare grid lies in ``svc``'s L. Its points with x < 1,093 um and
+       y < 899 um fall in the new notch, and in (b) the passage's west end would be at least
+       766 um from every old point.
+     - minor
+     - The grid is laid again on the new L from the macros' places with the same recipes, pitch
+       and reach.
+     - the floorplan check's spare rule (every register within 500 um of a spare cell)
+   * - D4
+     - In (a) the 93 bus nets cross the delay row beside 132 port-0 nets a channel, about 78% of
+       the raw vertical tracks of both channels and the pair gap.
+     - budget
+     - The bus pins are spread over the west gap, both channels, the pair gap and the east gap
+       (about 53%).
+     - global-route overflow and congestion map of (a) in ``runs/southwest.rst``
+   * - D5
+     - Longer bus, scan and reset nets add about 0.2% of the free area in repeaters to release
+       1.2's 44.8%, about 0.1 point below the check's 45.0%.
+     - budget
+     - Repair is kept off paths that meet, and area is given back on the routed design where the
+       slack allows.
+     - the floorplan check's utilization on the final DEF
+
 Mutants that no test catches
 ----------------------------
 

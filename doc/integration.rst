@@ -16,7 +16,8 @@ revisions of release 1.1 (see `ECO revisions`_), ``svc_spare/`` and ``svc_reduce
 the ECO revisions with spare cells, and ``svc_metal/`` and ``svc_reduced_metal/`` for the
 metal-only ECO revisions of release 1.2 (see `Spare cells and the metal-only ECO`_), and
 ``svc_fast/`` and ``svc_reduced_fast/`` for the 100 MHz speed grade of release 1.3 (see
-`Speed grade`_). The file names are the same in all ten.
+`Speed grade`_), and ``svc_southwest/`` for the derivative of release 1.4 with the notch at the
+southwest corner (see `Southwest derivative`_). The file names are the same in all eleven.
 
 .. list-table::
    :header-rows: 1
@@ -650,3 +651,111 @@ the block's own share of each sample-clock port path is 1.111 ns shorter in the 
 behind the ADC inputs, 5.6 ns behind the sweep inputs and ahead of the trace outputs). Take the SDC and Liberty of each revision from its own hand-off folder, and do not
 mix the views of the two speed grades in one chip.
 
+
+Southwest derivative
+--------------------
+
+The family's second analyzer chip, whose sweep-control block sits at the chip's southwest
+corner, takes ``svc_southwest``. It carries release 1.2's function at 90 MHz, with the SDC and
+port budgets of the 90 MHz revisions, and it is not a drop-in for ``svc``: the notch takes the
+southwest corner of the same square, so the die, the abstract, the pin places and the feed
+points differ. Every interface keeps its side, and along each edge the pins keep the order of
+``flow/svc.pins``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - item
+     - ``svc_southwest``
+   * - bounding box
+     - 1,873 by 1,873
+   * - notch (width by height)
+     - 1,092.96 by 899.24, at the southwest corner
+   * - notch's inner corner
+     - (1,092.96, 899.24)
+   * - corners, anticlockwise
+     - (1092.96, 0), (1873, 0), (1873, 1873), (0, 1873), (0, 899.24), (1092.96, 899.24)
+   * - area of the L (um2)
+     - 2,525,296
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 14 32
+
+   * - edge
+     - ports, in order
+     - layer
+     - span (um)
+   * - west, above the notch
+     - as in ``svc``
+     - met3
+     - y 936.70 to 1,106.70
+   * - notch, north edge
+     - ``sweep_start``
+     - met2
+     - x 1,081.23
+   * - notch, east edge
+     - ``sweep_dir``
+     - met3
+     - y 887.74
+   * - north
+     - as in ``svc``, spread over five stretches of the edge: x 3.45 to 17.25, 438.61 to 482.77,
+       901.37 to 928.97, 1,348.49 to 1,394.03 and 1,814.01 to 1,831.95
+     - met2
+     - x 3.45 to 1,831.95
+   * - east
+     - as in ``svc``
+     - met3
+     - y 124.78 to 777.58
+   * - south, east of the notch
+     - as in ``svc``
+     - met2
+     - x 1,691.19 to 1,725.23
+
+The bus pins lie over the gaps of the delay row that runs under the north edge, so that the bus
+can cross it (:doc:`specification`, section Derivative sizes). Route the fabric's nets to them
+from the north. The met5 straps keep ``svc``'s width and pitch, with the VSS straps from
+y = 17.29 um to 1,853.29 um and the VDD straps from 30.79 um to 1,866.79 um. Above the notch they
+run from the west edge to the east edge, and beside it they start on the notch's east edge. Join
+the chip grid to every strap end on the west edge above the notch, the notch's east edge and the
+east edge, 142 feed points on each net, listed in the hand-off's ``power_sources.toml`` and in
+``signoff/svc_southwest.sources.toml``.
+
+The clock enters at the leg's south edge and climbs the column east of the coefficient macros,
+so its insertion delay differs from ``svc``'s. The figures below come from ``make clock-report``
+on the development layout of ``runs/southwest.rst``. Balance the chip's tree to them, and take the
+SDC, Liberty and LEF from the hand-off folder ``build/handoff/svc_southwest/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - corner
+     - clock
+     - mean (ns)
+     - skew (ns)
+   * - ss_100C_1v60
+     - ``sample_clk``
+     - 2.990
+     - 0.202
+   * - ss_100C_1v60
+     - ``fabric_clk``
+     - 3.016
+     - 0.019
+   * - tt_025C_1v80
+     - ``sample_clk``
+     - 1.670
+     - 0.106
+   * - tt_025C_1v80
+     - ``fabric_clk``
+     - 1.701
+     - 0.010
+   * - ff_n40C_1v95
+     - ``sample_clk``
+     - 1.125
+     - 0.076
+   * - ff_n40C_1v95
+     - ``fabric_clk``
+     - 1.144
+     - 0.011

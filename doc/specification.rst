@@ -758,6 +758,164 @@ then aligns the two trees' mean arrivals again with the delay cells at the fabri
 (``flow/clock_balance.tcl``, ``runs/fast.rst``, attempt 8). The routed repair then closes setup
 on the balanced trees. The target of the section Clock trees holds unchanged.
 
+Southwest derivative
+--------------------
+
+The family's second analyzer chip has its sweep-control pads, and so its sweep-control block, at
+the chip's southwest corner. For that chip the notch moves to the southwest corner of the same
+square, while the ADC capture neighbour, the bus, the trace averager and the clock and test
+sources stay on their sides. Mirroring ``svc`` about its horizontal axis would put the bus on the
+south edge and the clocks on the north, and turning it would take the ADC and trace pins off the
+west and east edges, so the block is laid out again as ``svc_southwest``. It carries the function
+of release 1.2 (the RTL, bench and design description of the metal-only ECO), synthesized at
+11.111 ns, and meets every target of this specification. It is a revision for the other chip, not
+a drop-in for ``svc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - item
+     - ``svc``
+     - ``svc_southwest``
+   * - die and notch
+     - 1,873 um square, notch of 1,092.96 x 899.24 um at the northwest
+     - the same square and notch, the notch at the southwest (x 0 to 1,092.96 um, y 0 to 899.24 um)
+   * - ADC pins
+     - west edge below the notch, over the passage's height
+     - west edge above the notch, over the passage's height
+   * - ``sweep_start``, ``sweep_dir``
+     - notch's south and east edges, at the inner corner
+     - notch's north and east edges, at the inner corner
+   * - AHB pins
+     - north edge, east of the coefficient macros
+     - north edge, spread over the openings of the delay row
+   * - trace pins
+     - east edge, beside the notch's height
+     - east edge, below the notch's height
+   * - clock and test pins
+     - south edge, in the pair gap
+     - south edge, below the column east of the coefficient macros
+   * - limits and free area
+     - ``signoff/svc.limits.toml``, 44% of the free area
+     - the same file and share, spare cells counted apart
+
+Along each edge the pins keep the order of ``flow/svc.pins``, so the neighbours' routes keep
+their order. ``flow/southwest_settings.tcl`` names the notch's corner and the edge of the delay
+row, and the floorplan script derives every offset from them and the outline.
+
+Floorplan candidates
+~~~~~~~~~~~~~~~~~~~~
+
+The L's full-width side is now the north edge, and its narrow leg is the southeast part beside the
+notch, 780 um wide and 899 um high. Two floorplans were placed and taken to global route.
+
+- (a) The delay row along the north edge, as ``svc``'s row turned over, with the passage between
+  the row and the notch, and the coefficient macros stacked in the leg against the notch's east
+  edge. The bus reaches the register file through the row's gaps and channels.
+- (b) The delay row along the notch's north edge, with the passage along the north edge under the
+  bus pins, and the coefficient macros, the interpolators and the float and output column in the
+  leg.
+
+Floorplan (a) is kept. At its first global route setup had +0.58 ns at ss and 805 gcells were
+over the adjusted capacity. Floorplan (b) ended 0.80 ns short of setup, on the interpolator's
+products, whose coefficient and delayed-sample inputs cross the row's east channel from the leg,
+and 1,277 gcells were over. ``runs/southwest.rst`` has the paths and congestion maps.
+
+::
+
+                              north: ahb_ pins in the row's gaps
+            +-------------------------------------------------------+
+            |                       tie rows                        |
+            |  +------+  +------+   +------+  +------+              |
+            |  |delay0|ch|delay1|gap|delay2|ch|delay3|   keep-out   |
+            |  +------+  +------+   +------+  +------+              |
+      west: |                                                       |
+      adc_  |  passage: alignment, CORDICs, unwrap, merge, grid     |
+      pins  |                                                       |
+            +---- sweep_start ----+ sweep_dir                       |
+                                  |  +-----------+                  |
+                                  |  | u_coef_lo |                  |  east:
+                 notch            |  +-----------+                  |  trace_
+            (sweep control)       |    channel -->     east column  |  pins
+                                  |  +-----------+                  |
+                                  |  | u_coef_hi |                  |
+                                  |  +-----------+                  |
+                                  +---------------------------------+
+                                    south: clocks and test
+
+Derivative sizes
+~~~~~~~~~~~~~~~~
+
+The rows start at the south core edge on the 2.72 um row pitch, so the notch's core edge is lifted
+from 901.96 um, the notch's height plus the core margin, to the next row boundary at 903.04 um.
+That takes 1,181 um\ :sup:`2` from the L core, and the free area is 984,038 um\ :sup:`2` against
+``svc``'s 985,219.
+
+.. list-table:: Main sizes of the derivative
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - size
+     - rule
+     - value
+   * - tie rows
+     - 6 rows under the core's north edge
+     - 1,852.32 to 1,868.64 um
+   * - delay row
+     - tie rows less the 15 um halo and the macro height, down to the 0.68 um pin grid
+     - 1,154.11 to 1,837.21 um
+   * - channels and pair gap
+     - as ``svc``, from the row's fit in S
+     - 48.98 um and 30.12 um between macros
+   * - passage height
+     - from the notch's core edge to the row's halo
+     - 236 um
+   * - coefficient stack
+     - upper macro level with the notch's north edge, 60 um channel
+     - y 43.81 to 898.81 um, x 1,108.14 to 1,587.92 um
+   * - rows under the stack
+     - from the core's south edge to the lower halo
+     - 26 um, which keep their taps
+   * - east column
+     - from the stack's halo to the core's east edge
+     - 267 um
+
+The bus enters from the north and must cross the delay row, whose macros block met1 to met4. Its
+93 pins are spread over the row's five openings in proportion to their widths, west to east in
+the pin file's order: 5 in the west gap, 25 over the first channel, 21 over the pair gap, 28 over
+the second channel and 14 in the east gap, which ends at the reduced revision's strip. Through
+the channels alone they would need about 78% of the raw vertical tracks beside the macros'
+port-0 nets, and over all five openings about 53%. The clock and test pins sit 40 um wide at the
+middle of the east column's south edge, so the clock, the resets, ``scan_en`` and ``test_mode``
+climb the east column to the passage without crossing a macro. The trace pins take the leg's
+east edge, beside the float and output column, and the ADC pins the passage's 170 um at the west
+edge.
+
+The six tie rows lie over the delay row, where the macros' port-1 pins face, and the port-1 ties
+are pulled into the second row from the north core edge. The channel mouths on the passage side,
+the coefficient channel's mouth and its dead end, and the rows east of the delay row carry soft
+blockages as in ``svc``.
+
+The power grid keeps ``svc``'s straps and pitch. Its feed points are the ends of the met5 straps
+on the west edge above the notch, on the notch's east edge and on the east edge, 142 on each net
+(``signoff/svc_southwest.sources.toml``, written by ``flow/pdn.tcl``). The spare grid of release
+1.2 is laid again on the new L with the same recipes, pitch and reach, since the old grid's
+southwest points fall in the new notch, and the 33 clusters are fixed before global placement.
+
+Derivative clock trees
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock enters at the leg's south edge. Its trunk climbs the east column and runs west along
+the passage, about 2.6 mm to the passage's west end, against about 2.8 mm for ``svc``'s longest
+run. The registers of each clock must arrive within 0.22 ns of one another at every corner,
+measured as in the section Clock trees, which is 2% of the sample period, the share that the
+speed grade holds. With a trunk as long as ``svc``'s, whose routed trees spread 0.153 ns at ss,
+the share leaves about 0.07 ns for the detours that the global router takes round the passage.
+It also keeps every port register well inside the 300 ps of the mean arrival that sign-off
+allows, and below the 0.38 ns of setup slack that the interpolator's paths had at global route.
+``make southwest-signoff`` runs the clock report with this target.
+
 Known risks
 -----------
 
