@@ -32,6 +32,10 @@ rebuilds it unchanged.
      - 1318d44
      - ``svc_fast``, ``svc_reduced_fast`` (100 MHz speed grade)
      - ``runs/release_1_3.rst``
+   * - 1.4
+     - to be declared
+     - ``svc_southwest`` (the notch at the southwest corner)
+     - ``runs/release_1_4.rst``
 
 Figures on paths that touch the SRAMs, power and IR drop rest on the SRAMs' typical-only views
 and are estimates. This holds for the tables below.
@@ -285,3 +289,82 @@ at ss against the speed grade's target of 0.20 ns. It reaches 48.0% of the free 
 recovery on its routed design (``flow/downsize.tcl``). The release is declared on commit 3a58d97,
 whose release run is recorded in ``runs/release_1_3.rst``. The first declaration, on commit
 1318d44, left ``svc_reduced_fast`` not signed off at a register spread of 0.542 ns.
+
+Release 1.4
+-----------
+
+Release 1.4 adds ``svc_southwest``, a derivative for the family's second analyzer chip, whose
+sweep-control block sits at the chip's southwest corner. The notch takes that corner of the same
+square, and every interface keeps its side and its pin order. The block carries the function of
+release 1.2 at 90 MHz, synthesized and laid out from its own synthesis with the delay row along
+the north edge (``doc/specification.rst``, section Southwest derivative). Its floorplan trials and
+layouts are recorded in ``runs/southwest.rst``. It is a revision for the other chip, not a
+drop-in for ``svc``.
+
+Release 1.4 leaves ``rtl/``, ``tb/``, ``model/``, the constraints, the ECO stages and the patches
+in ``eco/`` as they were. The floorplan, placement and final stages take the notch's corner and
+the delay row's edge from the settings, and with ``svc``'s settings they write the same
+databases, which the record check of each earlier revision's sign-off holds. The layout stages'
+content stamps now hold the router hooks, and the last routed repair's slew limit is a setting.
+
+The figures below come from the development build (``runs/southwest.rst``). Targets not listed
+are as in the README's table for ``svc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - target
+     - specification
+     - ``svc_southwest``
+   * - function
+     - release 1.2's
+     - The release 1.2 bench passes on the RTL and the netlist, 1,000 points per 1,000 cycles.
+   * - sample clock
+     - 90 MHz, setup at ss with OCV and 3% uncertainty
+     - setup slack +0.179 ns (tt +3.004, ff +3.674)
+   * - hold
+     - ss and ff, 50 ps uncertainty
+     - +0.125 ns (ff), +0.456 ns (ss)
+   * - port budgets
+     - as in release 1.0
+     - met, port skew 0.136 ns
+   * - register spread
+     - 0.22 ns at every corner (``doc/specification.rst``, section Derivative clock trees)
+     - 0.202 ns at ss, 0.106 ns at tt, 0.076 ns at ff (clock report); sign-off's clock skew
+       0.213 ns
+   * - outline
+     - ``svc``'s square and notch, the notch at the southwest
+     - the L with the notch at (0, 0) to (1,092.96, 899.24), 3,508,129 um2 of bounding box
+       (notch check)
+   * - pins
+     - every interface on its side, ``svc``'s order along each edge
+     - held by the floorplan check and by sign-off's pin-order comparison with ``svc``, which
+       excepts the two notch pins and the first east pin for their new neighbours in the walk round
+       the outline
+   * - utilization
+     - 44% of the free area, at most 45.0%, spares counted apart
+     - 43.5% (426,837 um2 of the function's cells over 980,341 um2), after area recovery on the
+       routed design
+   * - spare cells
+     - release 1.2's recipes, pitch and reach, on the new L
+     - 500 spares and 33 tie cells in 33 clusters, farthest register at 462.1 um
+   * - static IR drop (estimate)
+     - 3% a rail
+     - 0.58% (10.5 mV) at 110.0 mW
+   * - size, DRC, LVS, antennas
+     - about 38,000 cells; clean
+     - 37,390 at synthesis, 43,336 placed; clean
+   * - coverage and mutants
+     - as in release 1.0
+     - the release 1.2 bench: 99.5% of lines, 98.5% of branches, 100% and 95% of mutants caught
+
+The following is still open after release 1.4:
+
+- The derivative's register spread is 0.202 ns at ss against its target of 0.22 ns. The global
+  routes' estimate read 0.398 ns, and routing the clock nets ahead of the others did not serve
+  (``runs/southwest.rst``).
+- Its setup margin at ss is +0.179 ns after the area recovery, which took 6,564 cells down one
+  drive strength.
+- Floorplan (b) was not taken past global route.
+

@@ -52,8 +52,8 @@ applies.
 
 ## Other revisions
 
-The revisions of releases 1.1 and 1.2 start from `svc` and `svc_reduced`. Their targets and
-figures are given in [doc/releases.rst](doc/releases.rst).
+The revisions of releases 1.1 and 1.2 start from `svc` and `svc_reduced`, and that of release 1.4
+from its own synthesis. Their targets and figures are given in [doc/releases.rst](doc/releases.rst).
 
 | revision | release | content |
 | --- | --- | --- |
@@ -63,6 +63,7 @@ figures are given in [doc/releases.rst](doc/releases.rst).
 | `svc_reduced_spare` | 1.2 | `svc_reduced_eco` with spare cells, see [doc/releases.rst](doc/releases.rst) |
 | `svc_metal` | 1.2 | metal-only ECO of `svc_spare` that also refuses a start with `RATIO` outside 16.0 to 64.0, see [doc/releases.rst](doc/releases.rst) |
 | `svc_reduced_metal` | 1.2 | the same metal-only ECO of `svc_reduced_spare`, see [doc/releases.rst](doc/releases.rst) |
+| `svc_southwest` | 1.4 | release 1.2's function at 90 MHz, laid out again with the notch at the southwest corner for the chip whose sweep-control block sits there, see [doc/releases.rst](doc/releases.rst) |
 
 ## Status
 
@@ -137,16 +138,17 @@ which is the project's sign-off command.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | The test command. It runs sign-off's lock, design, bench, coverage and mutants checks, the flow through placement, the floorplan and scan check and the notch check on the placed DEF, the scan shift and reset simulations, early sign-off on the placed DEF, and the equivalence check of the placed netlist against the RTL. It then takes `svc_fast` through placement with its floorplan, scan and spare check, early sign-off and equivalence. |
+| `make ci` | The test command. It runs sign-off's lock, design, bench, coverage and mutants checks, the flow through placement, the floorplan and scan check and the notch check on the placed DEF, the scan shift and reset simulations, early sign-off on the placed DEF, and the equivalence check of the placed netlist against the RTL. It then takes `svc_fast` and `svc_southwest` through placement with their floorplan, scan and spare checks, early sign-off and equivalence, and `svc_southwest` through the notch check. |
 | `make sim` | the testbench's twelve runs in the simulator |
 | `make synth`, `make place`, `make final`, `make gds` | the flow up to each stage, with the database of each stage saved under `build/svc/` |
 | `make eco`, `make metal` | the layout of the release 1.1 ECO revisions, and of the release 1.2 spare-cell and metal-only ECO revisions, each into `build/<revision>/` |
 | `make fast`, `make fast-signoff`, `make fast-release` | the speed grade's layout from its own synthesis into `build/svc_fast/` and `build/svc_reduced_fast/`, its sign-off with the project's checks, and its `--release` runs |
-| `make signoff` | every revision from the RTL to GDS, `signoff run signoff/<revision>.toml` on each with the project's own checks (floorplan, `scan-sim`, `reset-sim`, `clock-report`, `notch-check`), the `--release` runs of the release 1.2 revisions and of the speed grade, and `make handoff` |
+| `make southwest`, `make southwest-signoff`, `make southwest-release` | the same for the southwest derivative, into `build/svc_southwest/` |
+| `make signoff` | every revision from the RTL to GDS, `signoff run signoff/<revision>.toml` on each with the project's own checks (floorplan, `scan-sim`, `reset-sim`, `clock-report`, `notch-check`), the `--release` runs of the release 1.2 revisions, the speed grade and the southwest derivative, and `make handoff` |
 | `make eco-signoff`, `make metal-signoff` | sign-off of the ECO revisions of release 1.1 or 1.2 with the project's checks (`make eco-release` and `make metal-release` give their `--release` runs) |
 | `make refusal-failures` | each refusal test on the RTL of its release, where it must pass, and on every netlist of the release before, where it must fail with the expected first mismatch |
 | `make check-bad-inputs`, `make handoff-bad-inputs` | each of the project's checks on a bad input, where it must fail |
-| `make handoff` | the hand-off of all ten revisions into `build/handoff/<revision>/` (GDS, LEF, Liberty, SPEF, netlist, standalone SDC and feed points), after a check of each view against the routed block and of each SDC in a bare timer session (`doc/integration.rst`) |
+| `make handoff` | the hand-off of all eleven revisions into `build/handoff/<revision>/` (GDS, LEF, Liberty, SPEF, netlist, standalone SDC and feed points), after a check of each view against the routed block and of each SDC in a bare timer session (`doc/integration.rst`) |
 
 `build/` is a scratch folder. You can link it to a large disk, since everything in it is rebuilt
 from the committed files.
