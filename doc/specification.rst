@@ -884,9 +884,12 @@ That takes 1,181 um\ :sup:`2` from the L core, and the free area is 984,038 um\ 
 The bus enters from the north and must cross the delay row, whose macros block met1 to met4. Its
 93 pins are spread over the row's five openings in proportion to their widths, west to east in
 the pin file's order: 5 in the west gap, 25 over the first channel, 21 over the pair gap, 28 over
-the second channel and 14 in the east gap, which ends at the reduced revision's strip. Through
-the channels alone they would need about 78% of the raw vertical tracks beside the macros'
-port-0 nets, and over all five openings about 53%. The clock and test pins sit 40 um wide at the
+the second channel and 14 in the east gap, which ends at the reduced revision's strip. By the
+design review's count (D4), the bus beside the macros' port-0 nets would take about 78% of the
+raw vertical tracks of the channels and the pair gap, and about 53% spread over all five
+openings. The halos fill the west gap and the pair gap, so the bus nets there run about 700 um
+with no repeater, and the last routed repair holds their slew to 0.62 ns
+(``runs/southwest.rst``). The clock and test pins sit 40 um wide at the
 middle of the east column's south edge, so the clock, the resets, ``scan_en`` and ``test_mode``
 climb the east column to the passage without crossing a macro. The trace pins take the leg's
 east edge, beside the float and output column, and the ADC pins the passage's 170 um at the west
