@@ -48,13 +48,13 @@ products::
     u_interp1.product[0][24]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)   13.83   14.63   -0.80 (VIOLATED)
     u_interp1.product[0][22]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)   13.83   14.40   -0.56 (VIOLATED)
 
-In (b) the delay row lies between the leg, which holds the coefficient macros and the
-interpolators, and the passage, which holds the axis logic. The products take the delayed samples
-and the coefficient words, and the global router led those nets and 160 to 190 others through the
-row's east channel and east gap, the only ways between the leg and the passage. The congestion
-maps (from ``make layout-images``, which routes the placed design with an even 20% kept back)
-show it: in (b) the passage under the north edge, the east channel and the leg's east column are
-all crowded, and in (a) the crowding stays in the passage's east half and the east column.
+In (b) the delay row lies between the leg, which holds the coefficient macros, and the passage
+under the north edge, which holds the axis logic, and every net between them must pass the row's
+east channel or its east gap. The products take the delayed samples and the coefficient words,
+and the failing ones are among those nets. The congestion maps (from ``make layout-images``,
+which routes the placed design with an even 20% kept back) show it: in (b) the passage, the east
+channel and the leg's east column are all crowded, and in (a) the crowding stays in the
+passage's east half and the east column.
 
 .. image:: southwest_b_congestion.png
 
