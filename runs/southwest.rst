@@ -48,10 +48,11 @@ products::
     u_interp1.product[0][24]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)   13.83   14.63   -0.80 (VIOLATED)
     u_interp1.product[0][22]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)   13.83   14.40   -0.56 (VIOLATED)
 
-In (b) the delay row lies between the leg, which holds the coefficient macros, and the passage
-under the north edge, which holds the axis logic, and every net between them must pass the row's
-east channel or its east gap. The products take the delayed samples and the coefficient words,
-and the failing ones are among those nets. The congestion maps (from ``make layout-images``,
+In (b) the placer put the interpolators in the leg's east column (the first one's products at
+about x = 1,660 to 1,784 um, y = 315 um) beside the coefficient copies, while the delay row's
+read registers spread along the row's south side from x = 352 to 1,622 um, so the delayed samples
+travel up to about 1.4 mm to them. The axis logic lies in the passage under the north edge, and
+its nets to the leg must pass the row's east channel or its east gap. The congestion maps (from ``make layout-images``,
 which routes the placed design with an even 20% kept back) show it: in (b) the passage, the east
 channel and the leg's east column are all crowded, and in (a) the crowding stays in the
 passage's east half and the east column.
