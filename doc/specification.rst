@@ -819,8 +819,8 @@ notch, 780 um wide and 899 um high. Two floorplans were placed and taken to glob
 
 Floorplan (a) is kept. At its first global route setup had +0.58 ns at ss and 805 gcells were
 over the adjusted capacity. Floorplan (b) ended 0.80 ns short of setup, on the interpolator's
-products, whose coefficient and delayed-sample inputs cross the row's east channel from the leg,
-and 1,277 gcells were over. ``runs/southwest.rst`` has the paths and congestion maps.
+products, which the placer put in the leg up to 1.4 mm from the delay row's read registers, and
+1,277 gcells were over. ``runs/southwest.rst`` has the paths and congestion maps.
 
 ::
 
