@@ -157,7 +157,9 @@ global route and 0.153 ns routed in the release run). To see how much of the wid
 router's detours make, the first run's tree was routed globally twice: with the clock nets
 alone, on an empty die, its spread read 0.207 ns, and with every net 0.278 ns, so congestion
 adds about 0.07 ns at global route. Routing the clock nets first and the others after them did
-not serve, since the router then ended the second route with congestion. The routed spread stays
+not serve: the second route takes the clock nets up again, and on the kept run's tree it read
+0.328 ns where one route of all nets read 0.302 ns and the clock nets alone 0.166 ns. A clock
+routed to the end before the other nets, and kept, was not tried. The routed spread stays
 under the target (0.202 ns on the final layout below), so the derivative keeps its trees as built
 and runs no routed tree repair. Its margin to the target is 0.018 ns.
 
