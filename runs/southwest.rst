@@ -52,10 +52,10 @@ In (b) the placer put the interpolators in the leg's east column (the first one'
 about x = 1,660 to 1,784 um, y = 315 um) beside the coefficient copies, while the delay row's
 read registers spread along the row's south side from x = 352 to 1,622 um, so the delayed samples
 travel up to about 1.4 mm to them. The axis logic lies in the passage under the north edge, and
-its nets to the leg must pass the row's east channel or its east gap. The congestion maps (from ``make layout-images``,
-which routes the placed design with an even 20% kept back) show it: in (b) the passage, the east
-channel and the leg's east column are all crowded, and in (a) the crowding stays in the
-passage's east half and the east column.
+its nets to the leg must pass the row's east channel or its east gap. The congestion maps
+(from ``make layout-images``, which routes the placed design with an even 20% kept back) show
+it: in (b) the passage, the east channel and the leg's east column are all crowded, and in (a)
+the crowding stays in the passage's east half and the east column.
 
 .. image:: southwest_b_congestion.png
 
@@ -63,7 +63,7 @@ passage's east half and the east column.
 
 The second map is of the kept run of (a), whose settings are given below. Floorplan (a) is kept:
 it met setup at global route with 0.58 ns to spare, against a miss of 0.80 ns, with 37% fewer
-gcells over capacity, and it keeps the interpolators beside both of their inputs.
+gcells over capacity.
 
 Area of the kept floorplan
 --------------------------
