@@ -134,10 +134,15 @@ svc_southwest,bench_points_per_kcycle,1000
 svc_southwest,cell_area_um2,431005
 svc_southwest,core_area_um2,3.48393e+06
 svc_southwest,die_area_um2,3.50813e+06
+svc_southwest,excepted_endpoints,496
+svc_southwest,exceptions,10
 svc_southwest,hold_slack_ns,0.124493
+svc_southwest,max_delays_ns,11.111
 svc_southwest,period_ns,11.111
 svc_southwest,power_mw,110.043
 svc_southwest,setup_slack_ns,0.178807
+svc_southwest,synth_cells,37390
+svc_southwest,timed_endpoints,27301
 svc_southwest,wire_length_um,1.8075e+06
 svc_spare,bench_points_per_kcycle,1000
 svc_spare,cell_area_um2,444536
