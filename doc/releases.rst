@@ -33,7 +33,7 @@ rebuilds it unchanged.
      - ``svc_fast``, ``svc_reduced_fast`` (100 MHz speed grade)
      - ``runs/release_1_3.rst``
    * - 1.4
-     - to be declared
+     - not declared yet
      - ``svc_southwest`` (the notch at the southwest corner)
      - ``runs/release_1_4.rst``
 
@@ -307,8 +307,9 @@ the delay row's edge from the settings, and with ``svc``'s settings they write t
 databases, which the record check of each earlier revision's sign-off holds. The layout stages'
 content stamps now hold the router hooks, and the last routed repair's slew limit is a setting.
 
-The figures below come from the development build (``runs/southwest.rst``). Targets not listed
-are as in the README's table for ``svc``.
+The figures below come from the development build (``runs/southwest.rst``), and the clean run of
+commit b0cad1f gave the same (``runs/release_1_4.rst``). Targets not listed are as in the
+README's table for ``svc``.
 
 .. list-table::
    :header-rows: 1

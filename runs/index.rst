@@ -253,6 +253,15 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - 731
      - 0 sign-off (2 router markers)
      - 444,827 first, 431,005 final (spares included), 43.5% of the free area; register spread 0.202 ns at ss
+   * - :doc:`release_1_4`, candidate
+     - b0cad1f, then 4fcc344 for the derivative's sign-off
+     - release 1.4 candidate: make signoff from a clean checkout; the ten earlier revisions pass with their release figures, svc_southwest fails the record item alone, the hand-off of all eleven is delivered; on 4fcc344 the derivative's --release run passes
+     - +0.932 / +0.164 / +0.930 / +0.084 / +0.930 / +0.053 / +0.930 / +0.047 / +0.090 / +0.082 / +0.179 (release 1.3's ten, then svc_southwest)
+     - 0
+     - +0.101 / +0.082 / +0.103 / +0.085 / +0.103 / +0.087 / +0.103 / +0.087 / +0.101 / +0.102 / +0.124
+     - as in release 1.3; 731 for svc_southwest
+     - 0 sign-off (2 router markers in each)
+     - as in release 1.3; 431,005 for svc_southwest
 
 Sign-off's main figures of the last whole run are kept in ``signoff.csv``, which
 ``signoff run --record`` writes.

@@ -77,6 +77,13 @@ registers spread 0.542 ns at ss. Its trees are now evened out on the detailed ro
 (`flow/clock_balance.tcl`, `runs/fast.rst`, attempt 8), and they spread 0.142 ns. `tb/pending`
 lists no item.
 
+Release 1.4 adds `svc_southwest` and is not declared yet. A `make signoff` from a clean checkout
+of commit b0cad1f gave SIGNOFF PASS for the ten earlier revisions with their release figures,
+passed the project's own checks on all eleven and delivered the hand-off of all eleven. The
+derivative failed only sign-off's record item, because the record file lacked five of its figures,
+which commit 4fcc344 adds (`runs/release_1_4.rst`). The release is declared once a clean
+`make signoff` of a commit with that record passes.
+
 The following items are open:
 
 - Paths that touch the SRAMs, and the macros' share of power, rest on the macros' typical-only
@@ -126,7 +133,11 @@ The following items are open:
   its routed design. Its last routed repair holds slew to 0.66 ns, since sign-off's extraction
   read up to 13% more slew than the flow's on a long net (`runs/fast.rst`).
 
-The figures of the open items of releases 1.1 and 1.2 are given in
+- `svc_southwest`'s sample tree spreads 0.202 ns at ss against its target of 0.22 ns. Its trees
+  are kept as built, and routing the clock nets ahead of the others did not serve
+  (`runs/southwest.rst`).
+
+The figures of the open items of releases 1.1, 1.2 and 1.4 are given in
 [doc/releases.rst](doc/releases.rst).
 
 ## Building
