@@ -83,3 +83,15 @@ The derivative on the record of 4fcc344
 
 The same build folder was then brought to commit 4fcc344, which rebuilt no stage, and ``make
 southwest-signoff`` and ``make southwest-release`` ran side by side on its databases.
+The two runs shared one build folder, and the first start of ``make southwest-signoff`` stopped
+at once, because both makes rewrote the content stamp of the release 1.2 sources at the same
+moment. It was started again alone after the release run and ended at 21:25::
+
+    SIGNOFF PASS svc_southwest: 32 passed; not applicable: levels, faults              (--release)
+    SIGNOFF PASS svc_southwest: 32 passed; not applicable: levels, faults
+
+The floorplan check, its bad inputs, ``notch-check``, ``scan-sim``, ``reset-sim`` and
+``clock-report`` passed again on the derivative. All eleven revisions thus pass sign-off and the
+project's checks on databases that a clean checkout built. Release 1.4 is still to be declared on
+one ``make signoff`` of a clean checkout that holds the complete record. No metal fill was
+inserted and the density rules were not run, as in the earlier releases.
