@@ -136,7 +136,8 @@ the sample domain answers, typically 6 to 9 ``fabric_clk`` cycles.
      - 0
      - bit 0 ``ENABLE``. A write loads all settings and starts (1) or stops (0) the corrector.
        A read gives the sample domain's running state, and a read that follows the write gives
-       the state that the write set.
+       the state that the write set. A sample reset sets the read to 0, and a fabric reset alone
+       leaves it at the running state from the first cycle after the reset (see `Resets`_).
    * - 0x004
      - ``STATUS``
      - sample
@@ -449,6 +450,10 @@ reset. A crossing of a sweep gives a point on ``trace_`` when all of these hold:
 - the aligned samples n - LEAD - TAPS + 1 to n - LEAD, which the taps use, were all taken after the
   settings were loaded.
 
+No sample that the input register did not take, during or before a sample reset, reaches a phase
+or a point, because the sample domain serves no request until such samples have left the skew
+alignment (see `Resets`_).
+
 A crossing that fails the second rule still counts its grid number, and its point is not given.
 The settings are loaded at one ``sample_clk`` edge between the first and the last cycle of the
 write to ``CTRL``. Points of crossings whose taps reach into that window may be given or not. After a write of ``ENABLE`` = 0 completes, crossings of samples taken 2 or more
@@ -488,13 +493,16 @@ Both clocks must run during a reset of either domain.
        pin changes close to an edge). The
        register file and the coefficients are kept. A request that has not been served ends
        with ERROR, and one that was served before the reset ends with OKAY. The ADC and sweep inputs
-       are taken again from the third ``sample_clk`` edge after the pin rises. The corrector stays
+       are taken again from the third ``sample_clk`` edge after the pin rises. The first request
+       after the reset is served no earlier than the 15th ``sample_clk`` edge after the pin rises
+       (the 13th in test mode), and a request that arrives before waits. The corrector stays
        stopped until ``CTRL.ENABLE`` is written again.
    * - ``fabric_rst_n``
      - 4 ``fabric_clk`` cycles
      - The fabric domain resets asynchronously, and leaves reset with the pin. The register file
        returns to its reset values, and ``ahb_hreadyout`` is 1 during the reset. A running sweep goes
-       on with the settings that it has. A request in progress is withdrawn: it is served once
+       on with the settings that it has, and ``CTRL`` reads its running state from the first cycle
+       after the reset, so a coefficient access then gets ERROR at once. A request in progress is withdrawn: it is served once
        with the command, address and data that it held, or not at all, so a coefficient word
        holds either its old value or the whole new one. The first transfer after the reset is
        taken in the first cycle, and one that needs the sample domain waits until the withdrawn

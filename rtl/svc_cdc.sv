@@ -69,6 +69,8 @@ module svc_cdc (
 
     logic        request_seen;
     logic        fabric_active;
+    logic [3:0]  holdoff;
+    logic        ready;
     logic        take;
     logic        serve;
     logic        serve_ctrl;
@@ -151,16 +153,18 @@ module svc_cdc (
     // Return the running state
     // The sample reset pin is taken directly, not the synchronised reset, so that CTRL reads 0
     // within four fabric cycles of the pin falling.
+    // Neither synchroniser is cleared by the fabric reset, so that CTRL reads the running state in
+    // the first cycle after that reset. Both clocks run during a reset, which refills them.
     svc_sync u_running_sync (
         .clk    (fabric_clk),
-        .clear_n(fabric_rst_n),
+        .clear_n(1'b1),
         .d      (running),
         .q      (running_seen)
     );
 
     svc_sync u_sample_state_sync (
         .clk    (fabric_clk),
-        .clear_n(fabric_rst_n),
+        .clear_n(1'b1),
         .d      (sample_rst_n),
         .q      (sample_active)
     );
@@ -184,8 +188,25 @@ module svc_cdc (
         .q      (fabric_active)
     );
 
+    // Hold off new requests after the sample reset
+    // The alignment history has no reset and holds the input register's cleared samples for up to
+    // eight cycles after the inputs are taken again. A load or a sweep start before they leave its
+    // deepest tap would let them reach a phase or a point, so a request waits 12 cycles. A request
+    // during the reset is still taken and answered with ERROR.
+    localparam logic [3:0] RESET_HOLDOFF = 4'd12;
+
+    always_ff @(posedge sample_clk) begin
+        if (sample_reset) begin
+            holdoff <= RESET_HOLDOFF;
+        end else if (holdoff != '0) begin
+            holdoff <= holdoff - 4'd1;
+        end
+    end
+
+    assign ready = sample_reset | (holdoff == '0);
+
     // Decode a new request
-    assign take = request_seen & ~ack & ~busy & fabric_active;
+    assign take = request_seen & ~ack & ~busy & fabric_active & ready;
     assign serve = take & ~sample_reset;
     assign serve_ctrl = serve & held_write & (held_index == CTRL);
     assign serve_enable = serve_ctrl & held_data[0];
