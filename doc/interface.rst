@@ -143,7 +143,10 @@ the sample domain answers, typically 6 to 9 ``fabric_clk`` cycles.
      - sample
      - 0
      - bit 0 ``MERGE_HOLD`` and bit 1 ``GRID_SKIP``, sticky, write 1 to clear; bit 2 ``RUNNING``;
-       bit 3 ``SWEEP`` (a sweep is in progress)
+       bit 3 ``SWEEP`` (a sweep is in progress). ``MERGE_HOLD`` is set by every sample of a sweep
+       after its start sample at which the merge holds, and ``GRID_SKIP`` by every such sample
+       with b > 0 or c = 2 (`Grid crossing`_), whether or not a point is given. Samples still in
+       the pipeline when a write to ``CTRL`` ends the sweep may set them or not.
    * - 0x008
      - ``POINTS``
      - read sample, write fabric
@@ -425,10 +428,9 @@ The point of detector channel c is the exact sum
    sum = c_0 x_0 + c_1 x_1 + ... + c_(TAPS-1) x_(TAPS-1)
 
 where c_t is tap t of the coefficient word of phase h, and x_t is the aligned detector sample
-n - LEAD - t of channel c. ``LEAD`` is in aligned samples, so a sample that reaches the detector
-LEAD samples after the reference sample of the same optical frequency is given as sample n -
-LEAD when the point lies between reference samples n - 1 and n. Add one to ``LEAD`` for each tap
-by which you want the window to reach beyond sample n.
+n - LEAD - t of channel c. ``LEAD`` is in aligned samples. Set it to the number of samples by
+which a detector sees an optical frequency before the reference interferometers do. Lowering
+``LEAD`` by one moves the window one sample later.
 
 Conversion to binary32
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -456,11 +458,16 @@ alignment (see `Resets`_).
 
 A crossing that fails the second rule still counts its grid number, and its point is not given.
 The settings are loaded at one ``sample_clk`` edge between the first and the last cycle of the
-write to ``CTRL``. Points of crossings whose taps reach into that window may be given or not. After a write of ``ENABLE`` = 0 completes, crossings of samples taken 2 or more
-cycles later give no point, and points of earlier ones may still leave. Points of a sweep that
-are still in the pipeline when the settings are loaded again (crossings up to 40 samples before
-the write) may leave with values that are not defined, so stop the corrector before you change
-``LEAD`` or a skew.
+write to ``CTRL``. Points of crossings whose taps reach into that window may be given or not.
+After a write of ``ENABLE`` = 0 completes, crossings of samples taken 2 or more cycles later give
+no point, and points of earlier ones may still leave.
+
+A write of ``CTRL`` with ``ENABLE`` = 1 while the corrector runs must not change ``LEAD`` or a
+skew, so stop the corrector first. Points of the old sweep that are still in the pipeline when the
+settings are loaded again (crossings up to 40 samples before the write) may still leave, with
+values that are not defined. With ``LEAD`` and the skews unchanged, only crossings that passed
+the rules above leave as points. A changed ``LEAD`` is applied to those crossings at once, so
+one that the old ``LEAD`` held back can leave as a point.
 
 Latency
 ~~~~~~~
@@ -502,9 +509,9 @@ Both clocks must run during a reset of either domain.
      - The fabric domain resets asynchronously, and leaves reset with the pin. The register file
        returns to its reset values, and ``ahb_hreadyout`` is 1 during the reset. A running sweep goes
        on with the settings that it has, and ``CTRL`` reads its running state from the first cycle
-       after the reset, so a coefficient access then gets ERROR at once. A request in progress is withdrawn: it is served once
-       with the command, address and data that it held, or not at all, so a coefficient word
-       holds either its old value or the whole new one. The first transfer after the reset is
+       after the reset, so a coefficient access then gets ERROR at once. A request in progress
+       is withdrawn: it is served once with the command, address and data that it held, or not
+       at all, so a coefficient word holds either its old value or the whole new one. The first transfer after the reset is
        taken in the first cycle, and one that needs the sample domain waits until the withdrawn
        request has ended there.
    * - both
