@@ -438,6 +438,78 @@ were shown, and two budgets were found tight but not over.
        slack allows.
      - the floorplan check's utilization on the final DEF
 
+Review of the restart change
+----------------------------
+
+The sample side's wait after a sample reset and the running-state synchronisers without the
+fabric reset were worked through against the interface, the specification and the changed RTL,
+with directed four-state testbenches written for the review, run on the RTL before and after the
+change. No case failed on the logic. One fault of the release record, one of the power-up order
+and four of wording were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Every revision is built from ``rtl/``, so ``make`` now rebuilds the revisions of releases
+       1.0 to 1.4 with the wait and the new read-back, while :doc:`releases` said that an earlier
+       release is rebuilt unchanged.
+     - serious
+     - Release 1.5 changes every revision, and :doc:`releases` says that an earlier release is
+       rebuilt from a checkout of its own commit. :doc:`interface` gives the behaviour of the
+       current revisions.
+     - the release record of release 1.5
+   * - T2
+     - Power-up with the fabric reset from 94.7 to 174.2 ns and the sample pin low from 162.1 to
+       206.6 ns, and a ``COEF_DATA`` read at the first edge after the fabric reset. The guard reads
+       the unreset synchroniser's unknown value, and in a four-state simulation the transfer never
+       ends. Release 1.4 answered OKAY.
+     - minor
+     - At power-up ``sample_rst_n`` must fall at least 3 ``fabric_clk`` cycles before
+       ``fabric_rst_n`` rises (:doc:`interface`, :doc:`integration`). In silicon the guard takes
+       a random value until then.
+     - not covered; ``make reset-sim`` runs with the bus idle
+   * - T3
+     - The register table gave ``CTRL`` a reset value of 0, which a fabric reset alone no longer
+       gives.
+     - minor
+     - The table gives 0 after a sample reset, and the row says what a fabric reset leaves.
+     - ``+test=fabric_restart``
+   * - T4
+     - The ``sample_rst_n`` row said that a request arriving before the 15th edge waits, while a
+       request that reaches the sample domain in its reset ends with ERROR.
+     - minor
+     - Only a request that arrives after the reset has ended waits.
+     - ``+test=sample_restart``
+   * - T5
+     - The sample domain's register count in :doc:`integration` was 6,292, and the wait adds 4.
+     - minor
+     - 6,296.
+     - the floorplan check's chain count
+   * - T6
+     - The interface said that no untaken sample reaches a phase, but every aligned sample gets a
+       CORDIC phase, and the delay buffer relies on the fill rule rather than the wait.
+     - minor
+     - The rule names the phases of a sweep, a ``STATUS`` flag or a point.
+     - ``+test=sample_restart``
+
+Found sound: a 4-cycle sample reset with a ``CTRL`` write, a ``STATUS`` or ``POINTS`` read or a
+stopped coefficient write reaching the sample domain every 3 ns from 200 ns before to 200 ns
+after it, with the pin changing 0.1, 0.98 and 0.02 of a cycle after an edge, in operation and in
+test mode (requests in the reset end with ERROR, those after it are served at the 15th edge, the
+13th in test mode, and later ones at once); no zero or unknown sample in an aligned stream after
+the load with reference skews of 8 beside a stream-0 skew of 0 and detector skews of 8, where the
+RTL before the change let 742 through; a fabric reset at eight points of the wait; a second
+sample reset during it; both refusal patches and a refused start right after a sample reset; the
+minimum reset lengths; the crossings and scan; and the reset simulation at its three orders. Not
+worked: gate netlists, equivalence, the crossing and mutant checks, and metastable settling.
+
 Mutants that no test catches
 ----------------------------
 

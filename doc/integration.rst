@@ -155,10 +155,13 @@ Clocks and resets
        block uses it as the AHB system reset without a release synchroniser and times its
        recovery and removal.
 
-Both clocks must run during a reset of either domain. The two resets need no order: either may
-come first, and they may overlap or coincide. The reset simulation (``make reset-sim``) runs with
-the fabric reset leading the sample reset by 60 ns, with both together, and with the fabric
-reset 30 ns behind. :doc:`interface` gives what each reset clears.
+Both clocks must run during a reset of either domain. At power-up, let ``sample_rst_n`` fall at
+least 3 ``fabric_clk`` cycles before ``fabric_rst_n`` rises, because the ``CTRL`` read-back and
+the coefficient guard follow the sample domain's running state, which only a sample reset
+defines. After that the two resets need no order: either may come first, and they may overlap
+or coincide. The reset simulation (``make reset-sim``) starts from an unknown state with the bus
+idle, and runs with the fabric reset leading the sample reset by 60 ns, with both together, and
+with the fabric reset 30 ns behind. :doc:`interface` gives what each reset clears.
 
 The block takes ``sweep_start`` from the third ``sample_clk`` edge after ``sample_rst_n`` rises,
 and a pulse before that edge is lost together with its sweep. The edges count from the first one
@@ -232,7 +235,7 @@ corner with its own extracted parasitics.
      - 3.024 (estimate)
      - 0.124
 
-``sample_clk`` has 6,292 registers and ``fabric_clk`` 268. Note that the reduced revision's trees
+``sample_clk`` has 6,296 registers and ``fabric_clk`` 268. Note that the reduced revision's trees
 are about 0.33 ns longer at ss than the base's, so a chip tree balanced for one revision must be
 balanced again for the other. In the shift mode the tester drives one clock into both pins, and
 the two trees then differ by the gap between their means.
@@ -514,7 +517,7 @@ Scan
      - flip-flops
    * - 0 to 14
      - ``sample_clk``
-     - 419 or 420 each, 6,292 in all
+     - 419 or 420 each, 6,296 in all
    * - 15
      - ``fabric_clk``
      - 268

@@ -133,11 +133,11 @@ the sample domain answers, typically 6 to 9 ``fabric_clk`` cycles.
    * - 0x000
      - ``CTRL``
      - read fabric, write sample
-     - 0
+     - 0 after a sample reset
      - bit 0 ``ENABLE``. A write loads all settings and starts (1) or stops (0) the corrector.
        A read gives the sample domain's running state, and a read that follows the write gives
-       the state that the write set. A sample reset sets the read to 0, and a fabric reset alone
-       leaves it at the running state from the first cycle after the reset (see `Resets`_).
+       the state that the write set. A fabric reset alone leaves the read at the running state,
+       from the first cycle after the reset (see `Resets`_).
    * - 0x004
      - ``STATUS``
      - sample
@@ -452,9 +452,9 @@ reset. A crossing of a sweep gives a point on ``trace_`` when all of these hold:
 - the aligned samples n - LEAD - TAPS + 1 to n - LEAD, which the taps use, were all taken after the
   settings were loaded.
 
-No sample that the input register did not take, during or before a sample reset, reaches a phase
-or a point, because the sample domain serves no request until such samples have left the skew
-alignment (see `Resets`_).
+No sample that the input register did not take, during or before a sample reset, reaches the
+phases of a sweep, a ``STATUS`` flag or a point, because the sample domain serves no request
+until such samples have left the skew alignment (see `Resets`_).
 
 A crossing that fails the second rule still counts its grid number, and its point is not given.
 The settings are loaded at one ``sample_clk`` edge between the first and the last cycle of the
@@ -502,8 +502,9 @@ Both clocks must run during a reset of either domain.
        with ERROR, and one that was served before the reset ends with OKAY. The ADC and sweep inputs
        are taken again from the third ``sample_clk`` edge after the pin rises. The first request
        after the reset is served no earlier than the 15th ``sample_clk`` edge after the pin rises
-       (the 13th in test mode), and a request that arrives before waits. The corrector stays
-       stopped until ``CTRL.ENABLE`` is written again.
+       (the 13th in test mode). A request that reaches the sample domain after its reset has
+       ended and before that edge waits for it. The corrector stays stopped until
+       ``CTRL.ENABLE`` is written again.
    * - ``fabric_rst_n``
      - 4 ``fabric_clk`` cycles
      - The fabric domain resets asynchronously, and leaves reset with the pin. The register file
@@ -516,7 +517,10 @@ Both clocks must run during a reset of either domain.
        request has ended there.
    * - both
      - both minimums
-     - Each acts as above. The corrector is stopped, and the coefficients are kept.
+     - Each acts as above. The corrector is stopped, and the coefficients are kept. At power-up
+       ``sample_rst_n`` must fall at least 3 ``fabric_clk`` cycles before ``fabric_rst_n``
+       rises. Until then the ``CTRL`` read and the coefficient guard follow the sample domain's
+       unknown running state.
 
 A request to the sample domain that starts while ``sample_rst_n`` is low, or within the first few
 cycles after it rises, can meet the sample domain still in reset and then ends with ERROR. A

@@ -3,10 +3,10 @@ Releases
 
 ``svc`` is delivered as a set of signed-off layouts of two outlines, the base outline (``svc``)
 and the reduced outline with the trace averager's east strip (``svc_reduced``). Each release adds
-revisions to this set and is declared on one commit, after ``make signoff`` from a clean
-checkout of that commit has rebuilt all revisions from the RTL to GDS and passed sign-off with
-the project's checks. An earlier release stays as it was declared, and ``make`` still
-rebuilds it unchanged.
+revisions to this set, or changes every revision, and is declared on one commit, after ``make
+signoff`` from a clean checkout of that commit has rebuilt all revisions from the RTL to GDS and
+passed sign-off with the project's checks. An earlier release is rebuilt from a checkout of its
+own commit.
 
 .. list-table::
    :header-rows: 1

@@ -275,14 +275,22 @@ after a fabric reset therefore waits until the sample side has ended the withdra
      - no synchroniser, unchanged while the acknowledge is high
    * - running, in reset
      - sample, fabric
-     - ``svc_sync``
+     - ``svc_sync`` without reset, refilled during a fabric reset because both clocks run
    * - fabric reset state
      - fabric, sample
      - ``svc_sync``. The sample side takes no request while it sees the fabric reset.
 
 The returned sample state drives the ``CTRL`` read-back and the coefficient guard, and it ends
-a request with ERROR while the sample domain is in reset. The answer to every request, and what
-a reset of either domain does to one, is given in :doc:`interface`.
+a request with ERROR while the sample domain is in reset. Its synchronisers have no reset, so a
+fabric reset alone does not change the read-back in the first cycle after it. The answer to
+every request, and what a reset of either domain does to one, is given in :doc:`interface`.
+
+After a sample reset the sample side serves no request for 12 cycles. The input register clears
+during the reset, and the alignment history, which has no reset, keeps those zeros for up to
+eight cycles after the inputs are taken again. A settings load or a sweep start in that time
+would count them as taken samples. With a skew of 8 the last of them is aligned eight cycles
+after the inputs are taken again, and the first settings load after the wait comes four cycles
+later.
 
 Resets
 ------
