@@ -86,6 +86,28 @@ $(STAMPS)/lint.ok: $(STAMPS)/rtl.sha256 $(STAMPS)/tools.sha256
 	$(LINT_RUN) $(RTL) 2>&1 | tee $(BUILD)/lint.log
 	@touch $@
 
+# Bench sources
+# The bench and model stay as release 1.0 signed them off. Later tests are patches on a copy, and
+# the restart tests after each reset are applied to every release's copy.
+RESTART_BENCH_PATCH = eco/restart_bench.patch
+BENCH_SOURCE_DIR = build/bench/src
+BENCH_STAMP = $(BENCH_SOURCE_DIR)/patched.sha256
+
+.PHONY: bench-sources
+
+$(eval $(call content_stamp,bench_sources,model/svc_model.sv $(sort $(wildcard tb/*.sv tb/*.svh)) $(RESTART_BENCH_PATCH),))
+
+# Copy the model and bench, and apply the restart tests
+bench-sources: $(BENCH_STAMP)
+
+$(BENCH_STAMP): $(STAMPS)/bench_sources.sha256
+	rm -rf $(BENCH_SOURCE_DIR)
+	mkdir -p $(BENCH_SOURCE_DIR)
+	cp -r model tb $(BENCH_SOURCE_DIR)/
+	echo "bench: applying $(RESTART_BENCH_PATCH)"
+	patch -d $(BENCH_SOURCE_DIR) -p1 --no-backup-if-mismatch --forward --batch < $(RESTART_BENCH_PATCH)
+	cp -f $< $@
+
 # Bench in the simulator
 # The bench's top, files and runs are those that design.json states for sign-off.
 BENCH_TOP = $(shell jq -r '.bench.top // empty' design.json 2>/dev/null)
@@ -93,7 +115,7 @@ BENCH_FILES = $(shell jq -r '.bench.files[]? // empty' design.json 2>/dev/null)
 BENCH_RUNS = $(shell jq -r '.bench.plusargs[]? // empty | gsub(" "; ",")' design.json 2>/dev/null)
 BENCH_PERIOD = $(shell jq -r '.clocks[0].period_ns // empty' design.json 2>/dev/null)
 
-sim: $(STAMPS)/lint.ok
+sim: $(STAMPS)/lint.ok bench-sources
 	@test -n "$(BENCH_TOP)" || { echo "sim: design.json names no bench"; exit 1; }
 	@mkdir -p $(BUILD)/sim
 	@for run in $(or $(BENCH_RUNS),default); do \
@@ -157,7 +179,7 @@ early: $(EARLY_DESIGN)
 CI_SIGNOFF_ONLY = lock,design,bench,coverage,mutants
 CI_LAYOUT = place $(CI_CHECKS)
 
-ci:
+ci: bench-sources
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY)
 	$(MAKE) $(CI_LAYOUT)
 	$(MAKE) notch-check NOTCH_DEF=$(PLACED_DEF) NOTCH_LEF=
@@ -174,7 +196,7 @@ ci:
 # ECO revisions of release 1.2 from those. The speed grade of release 1.3 is built from its own
 # synthesis, as is the southwest derivative of release 1.4, and the release bars of the newest
 # revisions and the hand-off come last.
-signoff: $(LAYOUT_FINAL)
+signoff: $(LAYOUT_FINAL) bench-sources
 	status=0; signoff run $(SIGNOFF_CONFIG) || status=$$?; \
 	$(MAKE) layout-check LAYOUT_CHECK_DEF=$(BUILD)/final.def || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) CHECK_NETLIST=$(BUILD)/final.v || status=1;) \

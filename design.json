@@ -52,9 +52,9 @@
   "bench": {
     "top": "svc_tb",
     "files": [
-      "model/svc_model.sv",
-      "tb/svc_tb_pkg.sv",
-      "tb/svc_tb.sv"
+      "build/bench/src/model/svc_model.sv",
+      "build/bench/src/tb/svc_tb_pkg.sv",
+      "build/bench/src/tb/svc_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -68,15 +68,15 @@
       "+test=turn",
       "+test=fraction",
       "+test=regs",
-      "+test=sample_reset",
-      "+test=fabric_reset",
-      "+test=resets",
+      "+test=sample_reset +restart=sample_restart +restart_skew=det",
+      "+test=fabric_reset +restart=fabric_restart",
+      "+test=resets +restart=sample_restart +restart_skew=long",
       "+test=random +seed=1 +fabric_ns=26",
       "+test=random +seed=2 +test_mode"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/svc_model.sv",
+  "model": "build/bench/src/model/svc_model.sv",
   "macros": [
     "sky130_sram_2kbyte_1rw1r_32x512_8",
     "sky130_sram_1kbyte_1rw1r_32x256_8"

@@ -68,9 +68,9 @@
       "+test=turn",
       "+test=fraction",
       "+test=regs +then=refuse",
-      "+test=sample_reset",
-      "+test=fabric_reset",
-      "+test=resets",
+      "+test=sample_reset +restart=sample_restart +restart_skew=det",
+      "+test=fabric_reset +restart=fabric_restart",
+      "+test=resets +restart=sample_restart +restart_skew=long",
       "+test=random +seed=1 +fabric_ns=26",
       "+test=random +seed=2 +test_mode"
     ]

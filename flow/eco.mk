@@ -1,7 +1,9 @@
 # ECO revisions of svc: the patches in eco/ on a copy of the frozen sources, and the routed
 # databases of release 1.0 changed to match
 
-ECO_PATCHES = eco/refuse_zero_step.patch eco/bench.patch
+# The restart tests come last, on every release's bench.
+ECO_RELEASE_PATCHES = eco/refuse_zero_step.patch eco/bench.patch
+ECO_PATCHES = $(ECO_RELEASE_PATCHES) $(RESTART_BENCH_PATCH)
 ECO_SOURCE_DIR = build/eco/src
 ECO_SOURCES = $(ECO_FROZEN_RTL) model/svc_model.sv $(sort $(wildcard tb/*.sv tb/*.svh))
 ECO_RTL = $(patsubst rtl/%,$(ECO_SOURCE_DIR)/rtl/%,$(ECO_FROZEN_RTL))

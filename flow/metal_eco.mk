@@ -3,7 +3,7 @@
 
 # Patched sources of release 1.2
 # The release 1.1 patches come first, so the copy is release 1.1's sources with the second change.
-METAL_PATCHES = $(ECO_PATCHES) eco/refuse_ratio.patch eco/ratio_bench.patch
+METAL_PATCHES = $(ECO_RELEASE_PATCHES) eco/refuse_ratio.patch eco/ratio_bench.patch $(RESTART_BENCH_PATCH)
 METAL_SOURCE_DIR = build/metal_eco/src
 METAL_RTL = $(patsubst rtl/%,$(METAL_SOURCE_DIR)/rtl/%,$(ECO_FROZEN_RTL))
 METAL_STAMP = $(METAL_SOURCE_DIR)/patched.sha256
