@@ -83,6 +83,10 @@ if {[info exists ::svc_scan_free] && $::svc_scan_free} {
         set_input_delay {*}$outside -max 2.0 -add_delay [get_ports scan_en]
         set_input_delay {*}$outside -min 0.0 -add_delay [get_ports scan_en]
     }
+    # Drop setup from scan_en in this mode. The chip holds it at 0 in operation, which sign-off
+    # times by case analysis, and its setup is checked in the shift mode, so here it is timed
+    # only for hold repair.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Sample reset
