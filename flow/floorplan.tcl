@@ -298,6 +298,18 @@ set east_rows [odb::dbBlockage_create $block [dbu $row_east] [dbu [lindex $east_
   [dbu [expr {$side - $core_margin_x}]] [dbu [lindex $east_rows_y 1]]]
 $east_rows setSoft
 
+# Keep global placement out of the tie rows above a row along the north edge, over each macro and
+# its halo. Logic there reaches the passage only through the channels and gaps, which already
+# carry the port-0 and bus nets. The tie cells and the spare clusters are placed by their own
+# stages and stay.
+if {$delay_row eq "north"} {
+  foreach x $positions {
+    set over_macro [odb::dbBlockage_create $block [dbu [expr {$x - $halo}]] [dbu $tie_base] \
+      [dbu [expr {$x + $delay_w + $halo}]] [dbu $top_row_edge]]
+    $over_macro setSoft
+  }
+}
+
 # Edge spans for the pins, from the macro and notch positions. An edge may have several spans,
 # which its pins fill in order.
 if {$notch_corner eq "northwest"} {

@@ -44,6 +44,22 @@ global_route -end_incremental
 # Repair antennas on the global routes with diodes
 repair_antennas $diode_cell -ratio_margin $antenna_margin
 global_connect
+
+# Repair once more where the new routes undo the repair
+# A repaired net that the router leads round congestion comes out longer than the estimate that
+# the repair judged it by, and the antenna repair puts repeaters and diodes on long nets, so a
+# failing path or an over-limit pin gets one more round on its routes.
+estimate_parasitics -global_routing
+report_scenes rerouted
+if {[worst_slack -scene func_slow -max] < 0.0 || [sta::max_slew_violation_count] > 0} {
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+  repair_setup $setup_margin $setup_repair_scope
+  repair_timing -hold -hold_margin $hold_margin
+  global_connect
+  legalize
+  global_route -end_incremental
+}
 check_placement -verbose
 puts "grt: [check_antennas] antenna violations left for the detailed router"
 
