@@ -146,6 +146,14 @@ $(SYNTH_NETLIST): $(STAMPS)/lint.ok $(STAMPS)/sdc.sha256 $(STAMPS)/tools.sha256 
 # Layout stages
 # The layout flow times the functional mode and sets svc_scan_free itself.
 LAYOUT_SDC = $(SDC_FUNC)
+# Every revision repairs its routed design on the extracted wires (flow/reduced_route.tcl) and
+# gives setup slack beyond its margin back for area (flow/downsize.tcl). Synthesis draws its cells
+# anew at any change of the RTL, draws of one text differ by up to 2% of the cell area, and the
+# placement and detailed routes of each draw differ as much.
+ROUTED_REPAIR ?= 1
+ROUTED_DOWNSIZE ?= 1
+# The 90 MHz base and the revisions built from it read these settings after flow/settings.tcl
+LAYOUT_SETTINGS ?= flow/base_settings.tcl
 -include flow/layout.mk
 include scripts/checks.mk
 include scripts/eco_checks.mk

@@ -12,8 +12,8 @@ REDUCED_VIEW_DIR = $(REDUCED_DIR)/views
 REDUCED_PLACE_DENSITY = 0.65
 
 # A revision that sets REDUCED_DOWNSIZE takes the routed design's cells with slack to spare down
-# in size for area (flow/downsize.tcl). The 90 MHz revision gives its slack back otherwise.
-REDUCED_DOWNSIZE ?=
+# in size for area (flow/downsize.tcl), as both reduced revisions do.
+REDUCED_DOWNSIZE ?= 1
 # A revision that sets REDUCED_CLOCK_BALANCE evens out its clock trees on the detailed routes
 # before the routed repair (flow/clock_balance.tcl). The 90 MHz revision's trees meet their
 # target as routed.
@@ -34,7 +34,7 @@ $(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_S
 $(eval $(call content_stamp,repair,flow/repair.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
 $(eval $(call content_stamp,cts,flow/cts.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
 $(eval $(call content_stamp,grt,flow/global_route.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
-$(eval $(call content_stamp,route,flow/route.tcl $(if $(REDUCED_CLOCK_BALANCE),flow/clock_balance.tcl) flow/reduced_route.tcl $(if $(REDUCED_DOWNSIZE),flow/downsize.tcl) $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
+$(eval $(call content_stamp,route,flow/route.tcl $(if $(REDUCED_CLOCK_BALANCE),flow/clock_balance.tcl) flow/reduced_route.tcl $(if $(REDUCED_DOWNSIZE),flow/downsize.tcl) flow/clock_sinks.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
 $(eval $(call content_stamp,final,flow/final.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
 $(eval $(call content_stamp,views,flow/views.tcl scripts/liberty_corner.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
 $(eval $(call content_stamp,gds,flow/gds.py,,$(REDUCED_STAMPS)))
@@ -67,7 +67,8 @@ $(REDUCED_DIR)/grt.odb: $(REDUCED_DIR)/cts.odb $(REDUCED_STAMPS)/grt.sha256 $(LA
 
 # The routed design gets one more repair of slew and load on its extracted wires, and with
 # REDUCED_DOWNSIZE a recovery of area. With REDUCED_CLOCK_BALANCE its clock trees are evened out
-# on the detailed routes first.
+# on the detailed routes first. Registers that a repair left far from their leaf clock buffers are
+# then taken back beside them.
 $(REDUCED_DIR)/routed.odb: $(REDUCED_DIR)/grt.odb $(REDUCED_STAMPS)/route.sha256 $(LAYOUT_TIMING)
 	$(REDUCED_ENV) $(PNR_RUN) -log $(REDUCED_DIR)/route.log flow/route.tcl
 	$(if $(REDUCED_CLOCK_BALANCE),$(REDUCED_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) \
@@ -76,6 +77,8 @@ $(REDUCED_DIR)/routed.odb: $(REDUCED_DIR)/grt.odb $(REDUCED_STAMPS)/route.sha256
 	    $(PNR_RUN) -log $(REDUCED_DIR)/route_repair.log flow/reduced_route.tcl
 	$(if $(REDUCED_DOWNSIZE),$(REDUCED_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) \
 	    $(PNR_RUN) -log $(REDUCED_DIR)/downsize.log flow/downsize.tcl)
+	$(REDUCED_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) \
+	    $(PNR_RUN) -log $(REDUCED_DIR)/clock_sinks.log flow/clock_sinks.tcl
 
 $(REDUCED_DIR)/final.odb $(REDUCED_DIR)/final.def $(REDUCED_DIR)/final.v $(REDUCED_VIEW_DIR)/$(TOP).lef &: \
     $(REDUCED_DIR)/routed.odb $(REDUCED_STAMPS)/final.sha256 $(LAYOUT_COMMON)
@@ -112,7 +115,7 @@ REDUCED_CHECKS = CHECK_DIR=$(REDUCED_DIR)/checks CHECK_NETLIST=$(REDUCED_DIR)/fi
     CLOCK_SPEF=$(REDUCED_VIEW_DIR)/$(TOP)_%.spef NOTCH_DEF=$(REDUCED_DIR)/final.def \
     NOTCH_LEF=$(REDUCED_VIEW_DIR)/$(TOP).lef
 
-reduced-signoff: reduced
+reduced-signoff: reduced bench-sources
 	status=0; signoff run $(REDUCED_CONFIG) --out build/signoff/$(REDUCED) || status=$$?; \
 	$(MAKE) reduced-check || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) $(REDUCED_CHECKS) || status=1;) \

@@ -125,13 +125,22 @@ set route_setup_allowance 0.111
 
 # Detailed route
 set route_iterations 64
-# Setup slack kept in hand where a routed design gives slack back for area
-set routed_recover_margin 0.05
+# Setup slack kept in hand where a routed design gives slack back for area, 1% of the sample
+# period. The nets of the smaller cells are routed again after the recovery, and at 0.05 ns that
+# left svc's SRAM read-back path 0.043 ns short in sign-off (runs/restart.rst).
+set routed_recover_margin 0.111
 # Slew limit of the last repair after that recovery (flow/downsize.tcl). On long nets sign-off's
-# extraction reads up to 13% more slew than the flow's, 0.837 ns against 0.740 ns on the 900 um
-# scan net into u_merge.high_scaled[25] (runs/fast.rst, attempt 8), so the limit is 0.75 ns over
-# 1.13.
-set routed_slew_limit 0.66
+# extraction reads up to 19% more slew than the flow's, 0.783 ns against 0.659 ns at output6828/A
+# of svc (runs/restart.rst), so the limit is 0.75 ns over 1.2.
+set routed_slew_limit 0.62
+
+# A register is taken back to its leaf clock buffer after the routed repairs (flow/clock_sinks.tcl)
+# when it lies more than this many um from it, origin to origin, and its clock pin's slew at the
+# slow corner is over the second figure. In svc_fast's routed layout 99.9% of the registers lie
+# within 175 um of their clock driver. The clock nets' slew at ss is about 1.5 times that at tt,
+# where sign-off's limit is 150 ps.
+set clock_sink_reach 180.0
+set clock_sink_slew 0.22
 
 # Fill cells
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
