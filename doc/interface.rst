@@ -449,8 +449,9 @@ and ends at the next ``sweep_start``, at a write to ``CTRL`` that is answered OK
 reset. A crossing of a sweep gives a point on ``trace_`` when all of these hold:
 
 - the corrector is running;
-- the aligned samples n - LEAD - TAPS + 1 to n - LEAD, which the taps use, were all taken after the
-  settings were loaded.
+- the aligned samples n - LEAD - TAPS + 1 to n - LEAD, which the taps use, all left the skew
+  alignment after the settings were loaded. Their pins may have been taken up to their skews
+  earlier.
 
 No sample that the input register did not take, during or before a sample reset, reaches the
 phases of a sweep, a ``STATUS`` flag or a point, because the sample domain serves no request
