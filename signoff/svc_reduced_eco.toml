@@ -10,11 +10,11 @@ synth = "build/svc_eco/synth.v"
 def = "build/svc_reduced_eco/final.def"
 gds = "build/svc_reduced_eco/final.gds"
 
-# the reduced revision's final layout of release 1.0 is the start
+# the reduced revision's final layout is the start
 [frozen]
 start = "build/svc_reduced/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["_32769_", "_43360_", "_43397_", "_60344_", "_60348_", "_60349_", "_60350_", "_60351_", "_60352_", "_60353_", "_60354_"]
+except = ["_64006_", "_64007_", "_64012_", "_64014_", "_64015_", "_64016_", "_64017_", "rebuffer14161"]
 reason = "the ECO stage removes these cells of the old next-state logic of u_cdc.req, u_ahb.hreadyout and u_ahb.hresp, which drive nothing once the patched logic (new cells named eco_*) takes over; the list is written by the stage to eco_changes.txt"
 
 # targets of the reduced outline: its die at the strip's width, and 47% of the free area of the L,
@@ -32,18 +32,18 @@ min = 46.3
 max = 48.3
 
 # targets of the ECO on the frozen check's figures. The patch's cone in the resynthesized netlist
-# is 47 cells with 104 nets (47 outputs and 57 inputs), as the ECO stage reports it. Cells: the
-# cone and at most one repair buffer or sizing for each of its cells, 2 x 47. Nets: the cone's
-# 104, one more for each buffer (47), and as many again for wires of other nets over the new
-# cells that the router may move to reach their pins, 2 x (104 + 47). No cell of the start moves
+# is 49 cells with 106 nets (49 outputs and 57 inputs), as the ECO stage reports it. Cells: the
+# cone and at most one repair buffer or sizing for each of its cells, 2 x 49. Nets: the cone's
+# 106, one more for each buffer (49), and as many again for wires of other nets over the new
+# cells that the router may move to reach their pins, 2 x (106 + 49). No cell of the start moves
 # or changes size.
 [[goal]]
 figure = "cells_added"
-max = 94
+max = 98
 
 [[goal]]
 figure = "nets_rerouted"
-max = 302
+max = 310
 
 [[goal]]
 figure = "cells_moved"
