@@ -280,6 +280,15 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - 2,890 (b), 1,941 (b with corridor), 323 (a)
      - not routed
      - not measured; register spread at the first route 0.565 / 0.588 / 0.302 ns, (a) with the clock nets alone 0.166 ns
+   * - :doc:`restart`
+     - 47d032e to c40f6cb, on the development build
+     - every revision but the two metal-only ECO revisions laid out again with the restart change (fe0bce2), first with release 1.4's flow, then with the flow's fixes; whole sign-off of each with --record: SIGNOFF PASS for svc, svc_reduced, svc_eco, svc_spare, svc_fast, svc_reduced_fast and svc_southwest, FAIL on slew for svc_reduced_eco and svc_reduced_spare
+     - +0.116 / +0.161 / +0.093 / +0.159 / +0.097 / +0.145 / +0.088 / +0.135 / +0.032 (svc, svc_reduced, svc_eco, svc_reduced_eco, svc_spare, svc_reduced_spare, svc_fast, svc_reduced_fast, svc_southwest); first layouts: -0.451 (svc_fast), stopped in global routing (svc_southwest)
+     - 0
+     - +0.110 / +0.135 / +0.110 / +0.134 / +0.112 / +0.134 / +0.123 / +0.118 / +0.110
+     - 1,679 over in the derivative's first layout, 192 after the fixes
+     - 0 sign-off (2 router markers in each)
+     - 441,790 (svc, 44.9%), 436,700 (svc_reduced, 47.8%), 431,411 (svc_southwest); first layout of svc 450,776 (45.8%)
 
 Sign-off's main figures of the last whole run are kept in ``signoff.csv``, which
 ``signoff run --record`` writes.
