@@ -380,3 +380,19 @@ The following is still open after release 1.4:
   first global route at 0.588 ns (0.565 ns without), since its latest registers lie south of the
   row.
 
+
+Release 1.5, in progress
+------------------------
+
+Release 1.5 changes every revision. Its RTL (commit fe0bce2) serves no request until 12 sample
+cycles after a sample reset, so that no sample that the input register did not take reaches a
+point, and keeps the ``CTRL`` read-back and the coefficient guard through a fabric reset. The
+refusals of releases 1.1 and 1.2 stay in their revisions. The bench's three reset runs test both
+changes (``eco/restart_bench.patch``), on the RTL and on every netlist.
+
+Every revision is laid out again from its synthesis, and the flow changed with it: every revision
+now repairs and recovers area on its routed design, the 90 MHz base chain repairs with 0.2 ns of
+setup in hand, and the routed slew limit is 0.62 ns (``runs/restart.rst``). The release is not
+declared. The development runs' state is given in the README and in ``runs/restart.rst``, and
+the metal-only ECO revisions need a new gate list or a new layout, since the released gate list
+names cells of release 1.4's netlist and runs at commit 842a566.

@@ -45,10 +45,10 @@ register spread target of 0.20 ns.
 | DRC, LVS, antennas | clean | clean, with two router markers where the notch pins touch the outline (`runs/l_outline.rst`) | clean, with the same two router markers | clean, with the same two router markers | clean, with the same two router markers |
 | coverage and mutants | 90% of lines and branches, 85% and 70% of mutants caught | 99.5% of lines, 98.5% of branches, 100% and 95% of mutants | the same bench | 99.5% of lines, 98.5% of branches, 96.7% and 95% of mutants | the same bench |
 
-The RTL is frozen at commit b9157ad. `svc_reduced` uses the frozen netlist, keeps every pin but
-the east ones in place and keeps the order of the east pins, which sign-off's frozen check and the
-floorplan check hold. The block is flat, so sign-off times it whole and no hierarchical timing
-applies.
+The RTL was frozen at commit b9157ad, and commit fe0bce2 adds the restart change to it.
+`svc_reduced` uses the base's netlist, keeps every pin but the east ones in place and keeps the
+order of the east pins, which sign-off's frozen check and the floorplan check hold. The block is
+flat, so sign-off times it whole and no hierarchical timing applies.
 
 ## Other revisions
 
@@ -67,19 +67,30 @@ from its own synthesis. Their targets and figures are given in [doc/releases.rst
 
 ## Status
 
-Release 1.4 is the current release. It is declared on commit 842a566, after a `make signoff`
-from a clean checkout of that commit gave SIGNOFF PASS for all eleven revisions with the
-project's own checks, passed the `--release` runs of the spare-cell, metal-only, speed grade and
-southwest revisions and delivered the hand-off of all eleven (`runs/release_1_4.rst`). The ten
-earlier revisions came out with the figures of their releases, and `svc_southwest` with setup
-+0.179 ns at ss, hold +0.124 ns, 43.5% of the free area and a register spread of 0.202 ns at ss
-against its target of 0.22 ns (`doc/releases.rst`). The commits after 842a566 add trial targets
-and records that no stage or check of `make signoff` reads. `tb/pending` lists no item.
+Release 1.4, declared on commit 842a566 (`runs/release_1_4.rst`), is the last declared release,
+and the figures above and in `doc/releases.rst` are those of its RTL. From commit fe0bce2 on, the
+RTL of every revision serves no request until 12 sample cycles after a sample reset, so that no
+sample that the input register did not take reaches a point, and keeps the `CTRL` read-back and
+the coefficient guard through a fabric reset (`doc/interface.rst`, section Resets). The bench's
+three reset runs test both changes (`eco/restart_bench.patch`). The change is to become release
+1.5, and every revision is being laid out again (`runs/restart.rst`). Until a `make signoff` from
+a clean checkout passes, no revision is signed off on the current RTL. The development runs
+stand as follows:
 
-Release 1.3 was declared on commit 3a58d97 (`runs/release_1_3.rst`), after a first declaration
-on commit 1318d44 had left `svc_reduced_fast` not signed off at a register spread of 0.542 ns;
-its trees are now evened out on the detailed routes (`flow/clock_balance.tcl`, `runs/fast.rst`,
-attempt 8).
+- `svc`, `svc_reduced`, `svc_eco`, `svc_spare`, `svc_fast`, `svc_reduced_fast` and
+  `svc_southwest` gave SIGNOFF PASS in whole development runs, with setup at ss from +0.032 ns (`svc_southwest`) to
+  +0.161 ns (`svc_reduced`) and hold from +0.110 ns to +0.135 ns. `svc` takes 44.9% of the free
+  area and `svc_reduced` 47.8%.
+- `svc_reduced_eco`, and `svc_reduced_spare` after it, fail sign-off's slew limit on three pins
+  of nets that the ECO stage changed (0.760 ns at most, against 0.75 ns).
+- The speed grade's sample registers spread 0.269 ns and 0.331 ns at ss, against the clock
+  report's target of 0.20 ns.
+- `svc_metal` and `svc_reduced_metal` are not laid out. The metal-only ECO's gate list
+  (`flow/metal_eco.tcl`) names cells that release 1.1's ECO stage made in the netlist of release
+  1.4, and it runs as released at commit 842a566. On the new spare-cell layouts the stage stops
+  at the first of them.
+
+`tb/pending` lists every revision's open item with its figure.
 
 The following items are open:
 
@@ -127,8 +138,9 @@ The following items are open:
   takes back every round, so a later change to the routed layout has no tree repair to fall back
   on (`runs/fast.rst`, attempt 8).
 - `svc_reduced_fast` reaches 48.0% by taking cells with slack to spare down one drive strength on
-  its routed design. Its last routed repair holds slew to 0.66 ns, since sign-off's extraction
-  read up to 13% more slew than the flow's on a long net (`runs/fast.rst`).
+  its routed design (`runs/fast.rst`). Every revision now does so, and holds slew to 0.62 ns on
+  its routed design, since sign-off's extraction read up to 19% more slew than the flow's on a
+  long net (`runs/restart.rst`).
 
 - `svc_southwest`'s sample tree spreads 0.202 ns at ss against its target of 0.22 ns. Its trees
   are kept as built, and routing the clock nets ahead of the others did not serve
