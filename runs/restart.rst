@@ -18,8 +18,8 @@ First layouts, with the flow of release 1.4
 
 Synthesis draws its cells anew at any change of the RTL. The base's netlist came out 1,919 cells
 and 9,909 um2 larger than release 1.4's, though the change itself is four registers. Other draws
-of both texts (``synthesize -seed``, on a scratch build) show that release 1.4's netlist was a
-small one:
+of both texts (synthesis from other seeds, on a scratch build) show that release 1.4's netlist was
+a small one:
 
 .. list-table::
    :header-rows: 1
@@ -61,9 +61,9 @@ synthesis missed a target:
       u_coef.u_coef_lo.write_data_q[22]$_DFF_P_/SCE (sky130_fd_sc_hd__sdfxtp_1)    9.72   10.17   -0.45 (VIOLATED)
 
 - ``svc_southwest`` stopped in global routing with 1,679 gcells over the adjusted capacity and
-  33 gcell edges short of real tracks in the channel between ``u_delay2`` and ``u_delay3``::
-
-      [WARNING GRT-1285] 318 nets must cross the edge of the area from (931.5, 1159.2) to (1400.7, 1669.8) um, but at these settings the router counts 234 tracks across it
+  33 gcell edges short of real tracks in the channel between ``u_delay2`` and ``u_delay3``. The
+  router counted 318 nets that had to cross the edge of the area from (931.5, 1159.2) to
+  (1400.7, 1669.8) um, round ``u_delay2``, over 234 tracks.
 
   Global placement had put 1,529 cells in the band of the delay row against 1,276 in release
   1.4, about 250 more of them in the tie rows above the macros (98 of ``u_align`` against 7).
