@@ -46,7 +46,7 @@ ECO_REGISTERS = u_cdc.req u_ahb.hreadyout u_ahb.hresp
 # The stamp names begin with eco_ because the make that synthesizes the ECO has BUILD set to
 # $(ECO_DIR), so that its own layout stamps fall in the same folder.
 define eco_revision
-$(call content_stamp,eco_routed,flow/eco.tcl flow/eco_route.tcl flow/eco_finish.tcl flow/eco_timing.tcl $(LAYOUT_SCRIPTS),$(ECO_REGISTERS),$(1)/stamps)
+$(call content_stamp,eco_routed,flow/eco.tcl flow/eco_route.tcl flow/eco_finish.tcl flow/eco_timing.tcl flow/eco_repair.tcl $(LAYOUT_SCRIPTS),$(ECO_REGISTERS),$(1)/stamps)
 
 $(call content_stamp,eco_final,flow/final.tcl $(LAYOUT_SCRIPTS),,$(1)/stamps)
 
@@ -64,6 +64,8 @@ $(1)/routed.odb: $(ECO_SYNTH) $(2)/routed.odb $(1)/stamps/eco_routed.sha256 $$(L
 	$$(LAYOUT_ENV) RESULTS=$(1) ECO_REGISTERS="$(ECO_REGISTERS)" \
 	    RC_RULES_SLOW=$$(call VIEW_RC_RULES,ss_100C_1v60) RC_RULES_FAST=$$(call VIEW_RC_RULES,ff_n40C_1v95) \
 	    $$(PNR_RUN) -log $(1)/eco_finish.log flow/eco_finish.tcl
+	$$(LAYOUT_ENV) RESULTS=$(1) RC_RULES=$$(call VIEW_RC_RULES,ss_100C_1v60) \
+	    $$(PNR_RUN) -log $(1)/eco_repair.log flow/eco_repair.tcl
 
 $(1)/final.odb $(1)/final.def $(1)/final.v $(1)/views/$(TOP).lef &: $(1)/routed.odb $(1)/stamps/eco_final.sha256 $$(LAYOUT_COMMON)
 	$$(LAYOUT_ENV) RESULTS=$(1) $$(PNR_RUN) -log $(1)/final.log flow/final.tcl

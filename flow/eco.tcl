@@ -113,8 +113,28 @@ while {[llength $pending] > 0} {
 puts "eco: cone of [llength $cone] cells and [llength $leaves] inputs"
 
 # Find the layout's net for each input of the cone
-# A register's output is taken at the register. An input port is taken behind its port buffer,
-# since every input port of the layout drives exactly one buffer beside its antenna diodes.
+# A net that drives exactly one buffer, beside its antenna diodes, is taken behind that buffer:
+# every input port of the layout, and registers that the layout's repair buffered at their output.
+# A weak register that drove the new logic's wire itself, beside its buffer, came out at 0.76 ns
+# of slew against 0.75 ns in the reduced revision.
+proc behind_buffer {layout} {
+  set loads [lmap iterm [$layout getITerms] {
+    if {![$iterm isInputSignal] || [string match *__diode* [[[$iterm getInst] getMaster] getName]]} continue
+    set iterm
+  }]
+  if {[llength $loads] == 1} {
+    set load [lindex $loads 0]
+    if {[regexp {__(buf|clkbuf)_} [[[$load getInst] getMaster] getName]]} {
+      foreach iterm [[$load getInst] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          return [$iterm getNet]
+        }
+      }
+    }
+  }
+  return $layout
+}
+
 proc layout_net {net} {
   global drivers reference block
   if {[dict exists $drivers $net]} {
@@ -127,28 +147,13 @@ proc layout_net {net} {
     if {$layout eq "NULL"} {
       error "eco: $name/$pin drives no net in the layout"
     }
-    return $layout
+    return [behind_buffer $layout]
   }
   set bterm [$block findBTerm $net]
   if {$bterm eq "NULL"} {
     error "eco: $net is neither driven in the patched netlist nor a port of the layout"
   }
-  set layout [$bterm getNet]
-  set loads [lmap iterm [$layout getITerms] {
-    if {[string match *__diode* [[[$iterm getInst] getMaster] getName]]} continue
-    set iterm
-  }]
-  if {[llength $loads] == 1} {
-    set load [lindex $loads 0]
-    if {[regexp {__(buf|clkbuf)_} [[[$load getInst] getMaster] getName]]} {
-      foreach iterm [[$load getInst] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          return [$iterm getNet]
-        }
-      }
-    }
-  }
-  return $layout
+  return [behind_buffer [$bterm getNet]]
 }
 
 set nets [dict create]
