@@ -8,45 +8,49 @@ set db [ord::get_db]
 puts "metal-eco: start $::env(START_DB)"
 
 # Gate list of the change
-# The release 1.1 refusal is eco_cell_3, an AND of the start term (the write of CTRL with ENABLE
-# set) and the zero-pitch compare, and it feeds three gates, eco_cell_0, eco_cell_20 and
-# eco_cell_8, each as one input of an OR. The new logic compares RATIO with 0x1000 and 0x4000,
-# gates the result with the same start term and ORs it into another input of each of the three
-# gates, so that the refusal's own net, which has wire on met4, keeps its pins. The start term's
-# address compare is made again from the slave's index registers, since the small gate that makes
-# it in release 1.1 cannot drive the wire to the cluster within the slew limit.
+# Release 1.1's refusal stands as its inverse, eco_cell_11, an OR4 of the terms that block a
+# start (eco_cell_11/A and /D, the index compare at eco_cell_22/A and the write flag, which
+# eco_cell_35 takes beside three GRID_STEP bits) and of the GRID_STEP bits. Its output
+# feeds eco_cell_3/B1 and the inverter eco_cell_28, whose output feeds eco_cell_15/A2 and
+# eco_cell_16/A1. The new logic compares RATIO with 0x1000 and 0x4000, ORs the result's inverse
+# with the same start terms and NANDs that with eco_cell_11's output, so that the new net is the
+# refusal of release 1.2. The inputs eco_cell_15/A2, eco_cell_16/A1 and eco_cell_28/A move to it,
+# and eco_cell_3/B1 moves to eco_cell_28's output, its inverse.
+#
+# The list keeps the load that it adds to the start's nets small, since several of them were near
+# the slew limit before the change. RATIO bits 14 and 15, which two gates read, are taken once
+# each through a buffer. The list has no NOR4 and no XNOR, whose weak outputs drove short wires
+# in the cluster at 1.09 and 0.95 ns of slew, so a multiplexer with one input low takes the AND
+# of the two compares.
 #
 # Each line gives the gate, the spare's function, its input pins with their nets, and its output
 # net. A net is a new one named by the list, a pin of the layout (CELL/PIN) whose net is taken, a
 # register (REGISTER!) whose output is taken, or low, which leaves the pin on its cluster's tie
 # net.
 set gate_list {
+  ratio_14       buf   {A u_regs.ratio[14]!}                                                           ratio_14
+  ratio_15       buf   {A u_regs.ratio[15]!}                                                           ratio_15
   ratio_any_a    or4   {A u_regs.ratio[0]! B u_regs.ratio[1]! C u_regs.ratio[2]! D u_regs.ratio[3]!}    ratio_any_a
   ratio_any_b    or4   {A u_regs.ratio[4]! B u_regs.ratio[5]! C u_regs.ratio[6]! D u_regs.ratio[7]!}    ratio_any_b
   ratio_any_c    or4   {A u_regs.ratio[8]! B u_regs.ratio[9]! C u_regs.ratio[10]! D u_regs.ratio[11]!}  ratio_any_c
   ratio_any_d    or4   {A u_regs.ratio[12]! B u_regs.ratio[13]! C low D low}                            ratio_any_d
   ratio_low_bits or4   {A ratio_any_a B ratio_any_b C ratio_any_c D ratio_any_d}                        ratio_low_bits
-  ratio_from_16  or4   {A ratio_any_d B u_regs.ratio[14]! C low D low}                                  ratio_from_16
-  ratio_to_64    a21oi {A1 u_regs.ratio[14]! A2 ratio_low_bits B1 u_regs.ratio[15]!}                    ratio_to_64
-  ratio_outside  nand2 {A ratio_from_16 B ratio_to_64}                                                 ratio_outside
-  start_ratio_n  nand2 {A eco_cell_3/A B ratio_outside}                                                start_ratio_n
-  index_other    or4   {A u_ahb.phase_index[0]! B u_ahb.phase_index[1]! C u_ahb.phase_index[2]! D u_ahb.phase_index[3]!} index_other
-  refuse_ratio_a nor4  {A eco_cell_14/A B index_other C eco_cell_26/C D start_ratio_n}                 refuse_ratio_a
-  refuse_ratio   buf   {A refuse_ratio_a}                                                              refuse_ratio
-  into_cell_0    or4   {A eco_cell_0/C B refuse_ratio C low D low}                                      into_cell_0
-  into_cell_20_n nor2  {A eco_cell_20/A B refuse_ratio}                                                into_cell_20_n
-  into_cell_20   inv   {A into_cell_20_n}                                                              into_cell_20
-  into_cell_8_n  nor2  {A eco_cell_8/A2 B refuse_ratio}                                                into_cell_8_n
-  into_cell_8    inv   {A into_cell_8_n}                                                               into_cell_8
+  ratio_from_16  or4   {A ratio_any_d B ratio_14 C ratio_15 D low}                                      ratio_from_16
+  ratio_to_64    a21oi {A1 ratio_14 A2 ratio_low_bits B1 ratio_15}                                      ratio_to_64
+  ratio_inside   mux2  {A0 low A1 ratio_to_64 S ratio_from_16}                                          ratio_inside
+  read_flag      inv   {A u_ahb.phase_write!}                                                          read_flag
+  start_clear    or4   {A eco_cell_11/A B eco_cell_11/D C eco_cell_22/A D read_flag}                  start_clear
+  ratio_pass     or4   {A start_clear B ratio_inside C low D low}                                      ratio_pass
+  refused        nand2 {A eco_cell_11/X B ratio_pass}                                                  refused
 }
-# Each of the three gates takes the new term at another input: nor3(ack, refused, e1) becomes
-# nor3(ack, refused, e1 | r), nor2(error, refused) becomes nor2(error | r, refused) and
-# o21ai(refused, e45, e15) becomes o21ai(refused, e45 | r, e15).
-set rewired {eco_cell_0/C into_cell_0 eco_cell_20/A into_cell_20 eco_cell_8/A2 into_cell_8}
+# Move the refusal's readers
+set rewired {eco_cell_15/A2 refused eco_cell_16/A1 refused eco_cell_28/A refused eco_cell_3/B1 eco_cell_28/Y}
 
-# The gates take spares from the compare clusters beside the AHB slave and the hand-over, each the
-# free spare of its function nearest the cells that drive its inputs
-set clusters {regs handover}
+# The gates take spares from the compare cluster beside the register file, each the free spare of
+# its function nearest the cells that drive its inputs. Every function of the list is in that
+# cluster, and a gate taken from the next cluster, 300 um further, drove the refusal at 1.44 ns of
+# slew.
+set clusters {regs}
 
 # Record the pins of every net before the change
 proc net_pins {net} {

@@ -20,11 +20,11 @@ start = "build/svc_reduced_spare/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["via4", "met5"]
 
-# targets on the frozen figures, from the gate list of flow/metal_eco.tcl (runs/metal_eco.rst): no
-# cell added, removed, moved or resized. The nets rerouted are the list's 17 new nets, the 28 nets
-# of the start whose pins it changes (16 RATIO bits, 4 index bits, 3 nets of the start term, the
-# 3 nets that the moved inputs leave and the two clusters' tie nets), and at most one net of the
-# start for each of the 67 spare pins that the router must reach, 112 in all.
+# targets on the frozen figures, from the gate list of flow/metal_eco.tcl (runs/restart.rst): no
+# cell added, removed, moved or resized. The nets rerouted are the list's 14 new nets, the 23 nets
+# of the start whose pins it changes (16 RATIO bits, the write flag, 3 nets of the start term,
+# the refusal and its inverse, and the cluster's tie net), and at most one net of the start for
+# each of the 57 spare pins that the router must reach, 94 in all.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -43,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 112
+max = 94
 
 # targets of the reduced outline: its die, and 47% of the free area of the L for the function's
 # cells, with the spare cells' area taken off as in svc_reduced_spare.toml
