@@ -42,19 +42,19 @@ svc_fast,synth_cells,37926
 svc_fast,timed_endpoints,27309
 svc_fast,wire_length_um,1.89269e+06
 svc_metal,bench_points_per_kcycle,1000
-svc_metal,cell_area_um2,444536
+svc_metal,cell_area_um2,446383
 svc_metal,core_area_um2,3.48393e+06
 svc_metal,die_area_um2,3.50813e+06
 svc_metal,excepted_endpoints,496
 svc_metal,exceptions,10
-svc_metal,hold_slack_ns,0.10272
+svc_metal,hold_slack_ns,0.111624
 svc_metal,max_delays_ns,11.111
 svc_metal,period_ns,11.111
-svc_metal,power_mw,110.478
-svc_metal,setup_slack_ns,0.929615
-svc_metal,synth_cells,37390
-svc_metal,timed_endpoints,27301
-svc_metal,wire_length_um,1.822e+06
+svc_metal,power_mw,110.781
+svc_metal,setup_slack_ns,0.096443
+svc_metal,synth_cells,37829
+svc_metal,timed_endpoints,27309
+svc_metal,wire_length_um,1.88164e+06
 svc_reduced,bench_points_per_kcycle,1000
 svc_reduced,cell_area_um2,436698
 svc_reduced,core_area_um2,3.41441e+06
@@ -71,20 +71,20 @@ svc_reduced,synth_cells,37318
 svc_reduced,timed_endpoints,27309
 svc_reduced,wire_length_um,1.91218e+06
 svc_reduced_eco,bench_points_per_kcycle,1000
-svc_reduced_eco,cell_area_um2,437182
+svc_reduced_eco,cell_area_um2,437192
 svc_reduced_eco,core_area_um2,3.41441e+06
 svc_reduced_eco,die_area_um2,3.43834e+06
 svc_reduced_eco,excepted_endpoints,496
 svc_reduced_eco,exceptions,10
-svc_reduced_eco,free_utilisation_pct,47.8427
-svc_reduced_eco,hold_slack_ns,0.133835
+svc_reduced_eco,free_utilisation_pct,47.8438
+svc_reduced_eco,hold_slack_ns,0.133599
 svc_reduced_eco,max_delays_ns,11.111
 svc_reduced_eco,period_ns,11.111
-svc_reduced_eco,power_mw,109.635
-svc_reduced_eco,setup_slack_ns,0.158805
+svc_reduced_eco,power_mw,109.645
+svc_reduced_eco,setup_slack_ns,0.11271
 svc_reduced_eco,synth_cells,37045
 svc_reduced_eco,timed_endpoints,27309
-svc_reduced_eco,wire_length_um,1.92291e+06
+svc_reduced_eco,wire_length_um,1.924e+06
 svc_reduced_fast,bench_points_per_kcycle,1000
 svc_reduced_fast,cell_area_um2,438583
 svc_reduced_fast,core_area_um2,3.41441e+06
@@ -101,35 +101,35 @@ svc_reduced_fast,synth_cells,37926
 svc_reduced_fast,timed_endpoints,27309
 svc_reduced_fast,wire_length_um,1.96369e+06
 svc_reduced_metal,bench_points_per_kcycle,1000
-svc_reduced_metal,cell_area_um2,439568
+svc_reduced_metal,cell_area_um2,440312
 svc_reduced_metal,core_area_um2,3.41441e+06
 svc_reduced_metal,die_area_um2,3.43834e+06
 svc_reduced_metal,excepted_endpoints,496
 svc_reduced_metal,exceptions,10
-svc_reduced_metal,free_utilisation_pct,47.7623
-svc_reduced_metal,hold_slack_ns,0.087118
+svc_reduced_metal,free_utilisation_pct,47.8438
+svc_reduced_metal,hold_slack_ns,0.133354
 svc_reduced_metal,max_delays_ns,11.111
 svc_reduced_metal,period_ns,11.111
-svc_reduced_metal,power_mw,110.284
-svc_reduced_metal,setup_slack_ns,0.046601
-svc_reduced_metal,synth_cells,37390
-svc_reduced_metal,timed_endpoints,27301
-svc_reduced_metal,wire_length_um,1.9187e+06
+svc_reduced_metal,power_mw,109.679
+svc_reduced_metal,setup_slack_ns,0.100297
+svc_reduced_metal,synth_cells,37829
+svc_reduced_metal,timed_endpoints,27309
+svc_reduced_metal,wire_length_um,1.93175e+06
 svc_reduced_spare,bench_points_per_kcycle,1000
-svc_reduced_spare,cell_area_um2,440302
+svc_reduced_spare,cell_area_um2,440312
 svc_reduced_spare,core_area_um2,3.41441e+06
 svc_reduced_spare,die_area_um2,3.43834e+06
 svc_reduced_spare,excepted_endpoints,496
 svc_reduced_spare,exceptions,10
-svc_reduced_spare,free_utilisation_pct,47.8427
-svc_reduced_spare,hold_slack_ns,0.13378
+svc_reduced_spare,free_utilisation_pct,47.8438
+svc_reduced_spare,hold_slack_ns,0.133582
 svc_reduced_spare,max_delays_ns,11.111
 svc_reduced_spare,period_ns,11.111
-svc_reduced_spare,power_mw,109.655
-svc_reduced_spare,setup_slack_ns,0.144687
+svc_reduced_spare,power_mw,109.676
+svc_reduced_spare,setup_slack_ns,0.100888
 svc_reduced_spare,synth_cells,37045
 svc_reduced_spare,timed_endpoints,27309
-svc_reduced_spare,wire_length_um,1.9276e+06
+svc_reduced_spare,wire_length_um,1.9295e+06
 svc_southwest,bench_points_per_kcycle,1000
 svc_southwest,cell_area_um2,431411
 svc_southwest,core_area_um2,3.48393e+06
