@@ -251,7 +251,9 @@ spare plan were worked through in the same way before release, against the inter
 specification, the patched RTL and the gate list of ``flow/metal_eco.tcl``. The gate list was
 evaluated for all 65,536 values of ``RATIO``, and the rewired cone for every combination of its
 control inputs, and matched the patched RTL in every case. Six faults were found in the
-documents, none in the logic.
+documents, none in the logic. That gate list was written for release 1.4's netlist. The gate list
+of the restart change's layouts was not evaluated in this way, and sign-off's equivalence with
+release 1.2's synthesized netlist covers it in both outlines (``runs/restart.rst``).
 
 .. list-table::
    :header-rows: 1

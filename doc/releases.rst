@@ -392,7 +392,11 @@ changes (``eco/restart_bench.patch``), on the RTL and on every netlist.
 
 Every revision is laid out again from its synthesis, and the flow changed with it: every revision
 now repairs and recovers area on its routed design, the 90 MHz base chain repairs with 0.2 ns of
-setup in hand, and the routed slew limit is 0.62 ns (``runs/restart.rst``). The release is not
-declared. The development runs' state is given in the README and in ``runs/restart.rst``, and
-the metal-only ECO revisions need a new gate list or a new layout, since the released gate list
-names cells of release 1.4's netlist and runs at commit 842a566.
+setup in hand, and the routed slew limit is 0.62 ns (``runs/restart.rst``). The ECO stage takes a
+net that drives exactly one buffer behind that buffer, and a routed repair follows it that
+buffers only the nets that miss a limit, with every cell of the start held. The metal-only ECO
+has a new gate list of 14 spare cells for the new ECO netlist. Release 1.4's gate list runs at
+commit 842a566.
+
+The release is not declared. The development runs' state is given in the README and in
+``runs/restart.rst``.

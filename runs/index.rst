@@ -289,6 +289,15 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - 1,679 over in the derivative's first layout, 192 after the fixes
      - 0 sign-off (2 router markers in each)
      - 441,790 (svc, 44.9%), 436,700 (svc_reduced, 47.8%), 431,411 (svc_southwest); first layout of svc 450,776 (45.8%)
+   * - :doc:`restart`
+     - 9789772 to 7b6710f, on the development build
+     - the ECO, spare-cell and metal-only revisions laid out again with the ECO stage's buffer taps and routed repair and a new metal-only gate list (five versions); svc_fast with a routed tree balance, taken back; whole sign-off with --record: SIGNOFF PASS for svc_eco, svc_reduced_eco, svc_spare and svc_metal, OPEN on slew for svc_reduced_spare and svc_reduced_metal, FAIL on clock pin slew for svc_fast with the balance
+     - +0.093 / +0.113 / +0.097 / +0.101 / +0.096 / +0.100 (svc_eco, svc_reduced_eco, svc_spare, svc_reduced_spare, svc_metal, svc_reduced_metal); +0.043 (svc_fast with the balance)
+     - 0
+     - +0.110 / +0.134 / +0.112 / +0.134 / +0.112 / +0.133
+     - not rerouted globally
+     - 0 sign-off (2 router markers in each)
+     - 442,220 / 437,190 / 446,380 / 440,310 / 446,380 / 440,310; svc_fast's register spread 0.164 ns with the balance, 0.269 ns without
 
 Sign-off's main figures of the last whole run are kept in ``signoff.csv``, which
 ``signoff run --record`` writes.

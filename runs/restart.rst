@@ -146,21 +146,130 @@ buffers, and setup stayed at +0.020 ns in the flow. A first version without the 
 also moved 22 registers of the derivative, among them a coefficient copy that feeds the
 multipliers, and sign-off then read -0.533 ns on it.
 
+ECO revisions
+-------------
+
+``svc_reduced_eco``'s first layout failed sign-off's slew limit on the net of
+``u_cdc.u_sample_state_sync.q``::
+
+    fail slew/func/ss_100C_1v60: 3 pins over; worst eco_load_slew21531/A 0.76 ns (at most 0.75), load_slew21455/A 0.7598 ns (at most 0.75)
+
+The synchroniser's ``sdfxtp_1`` drove ``load_slew21455`` beside it, the layout's own buffer, and
+the ECO stage hung its new logic on the same weak output, 104 um away. The ECO stage now takes a
+net that drives exactly one buffer behind that buffer, as it already did for input ports
+(``flow/eco.tcl``), and the net kept its start's two pins.
+
+The next layout placed the new cells elsewhere, and two nets of the start that the ECO route
+freed over them came out over the limit on their new routes (0.84 and 0.77 ns in the flow's view
+of the slow corner). A routed repair now follows the ECO stage (``flow/eco_repair.tcl``). It holds
+every cell of the start in place and size and keeps no margin, so it buffers only the nets that
+miss. In ``svc_reduced_eco`` it added two buffers (94 of the 98 cells that the revision's goal
+allows), and in ``svc_eco`` it found nothing to do. Its first version counted no miss at all,
+because ``extract_parasitics`` hands the timer its result only with ``-for_timing``.
+
 Metal-only ECO
 --------------
 
-The metal-only ECO of release 1.2 (``flow/metal_eco.tcl``) names the cells that release 1.1's ECO
+The metal-only ECO of release 1.2 (``flow/metal_eco.tcl``) named the cells that release 1.1's ECO
 stage made in the old netlist (``eco_cell_3``, ``eco_cell_0`` and others) in its gate list. On the
-new spare-cell layout the ECO stage names other cells, and the stage stops::
+new spare-cell layout the ECO stage names other cells, and the stage stopped::
 
     Error: metal_eco.tcl, 167 metal-eco: no pin eco_cell_3/A in the layout
+
+The new ECO cone holds release 1.1's refusal as its inverse, the output of ``eco_cell_11``, with
+the start terms on ``eco_cell_11/A`` and ``/D`` and on ``eco_cell_22/A``. The new gate list NANDs
+that output with the ratio compare and moves the refusal's four readers. Sign-off's equivalence
+with release 1.2's synthesized netlist passed on its first version in both outlines. Each later
+version kept the function and changed the cells, after the slew that the flow's views of the slow
+corner read on the routed ECO:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - gate list
+     - worst slew on the ECO's nets
+   * - first, spares from two clusters
+     - 1.44 ns on the refusal, from a NAND2 in the hand-over cluster 300 um away
+   * - spares of the register file's cluster alone, start terms by a NOR4
+     - 1.09 ns on the NOR4's output (reduced), 0.91 ns on ``u_regs.ratio[14]`` (base)
+   * - start terms by an OR4
+     - 0.85 ns on ``u_regs.ratio[14]``, which two gates read, 0.83 ns on a NOR4's output
+       (base); an antenna miss on ``u_regs.ratio[3]`` and two router shorts (reduced)
+   * - ratio bits 14 and 15 taken once through a buffer, an XNOR as inverter
+     - 0.95 ns on the XNOR's output (base)
+   * - the two compares ANDed by a multiplexer with one input low
+     - none over the limit in either outline
+
+The last list wires 14 spares, moves four inputs and routes 37 nets. The goals on the frozen
+figures follow from it (``signoff/svc_metal.toml``). Release 1.4's gate list stays in the history
+and runs at commit 842a566.
+
+Spare-cell stage
+----------------
+
+``svc_reduced_spare`` fails the slew limit on a net that the spare stage routed again::
+
+    fail slew/func/ss_100C_1v60: 2 pins over; worst _34626_/A1 0.8962 ns (at most 0.75), load_slew20677/X 0.8764 ns (at most 0.75)
+
+The stage frees the 293 nets whose li1 or met1 wire crosses a spare's pins and routes them with
+every other wire held. ``net19492`` had 367 um of wire in ``svc_reduced_eco`` and came out with
+969 um. Two changes were tried and taken back. With the global router's layer adjustments at 0
+in that stage, the routes came out the same. Placing spares away from nets that span more than
+150 um changed the freed nets in ``svc_spare`` only slightly (305 against 301), and two of its
+nets then broke the antenna rule. ``svc_reduced_metal`` starts from this layout and carries the
+same two pins.
+
+Speed grade clock trees
+-----------------------
+
+The clock report read 0.269 ns of spread among ``svc_fast``'s sample registers at ss. A rerun of
+its stages from the global routes gave these spreads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - spread at ss
+   * - tree, on the tree builder's wires
+     - 0.052 ns
+   * - global routes, estimated
+     - 0.403 ns
+   * - detailed routes, extracted
+     - 0.241 ns
+   * - after the routed repair
+     - 0.258 ns
+   * - after the area recovery
+     - 0.269 ns
+
+The east trunk nets extract with 30 to 40% more capacitance than the tree builder priced, and
+the west ones the same or less, so the registers under ``clkbuf_6_5__f`` arrive late. No clock
+cell changed size after the tree.
+
+The tree balance of ``svc_reduced_fast`` (``flow/clock_balance.tcl``) was tried on ``svc_fast``,
+on the detailed routes before the routed repair. The sample registers then spread 0.108 ns, and
+0.162 ns after the repair and the area recovery. The shift mode drives both trees from one clock,
+and after the repairs the fabric registers arrived 0.083 ns before the sample registers' mean, so
+the shift mode read 0.217 ns. A second run of the stage after the recovery, which aligned the
+means again with a wider delay cell at the fabric clock's port, took the gap to -0.024 ns and the
+clock report to 0.164 ns at ss in both modes. Sign-off then failed two checks that the layout
+without the balance had passed::
+
+    fail slew/func/tt_025C_1v80: 152.75 ps (at most 150), u_delay.read_pair[44]$_DFFE_PP_/CLK; 18 of 6564 pins over
+    fail slew/func/ss_100C_1v60: 2 pins over; worst antbuf23093/A 0.755 ns (at most 0.75), input19033/X 0.7537 ns (at most 0.75)
+
+The balance resizes 388 clock cells without a slew limit on the clock pins, and setup fell from
++0.088 to +0.043 ns. The change was taken back, so ``svc_fast`` keeps the layout that passes
+sign-off, and the clock report's target stays open for both speed grade revisions.
 
 Results
 -------
 
-The last development layouts took every fix above. Each revision below had a whole sign-off run
-with ``--record``, which wrote its figures to ``signoff.csv``, and the project's checks named in
-the last column. The metal-only ECO revisions were not laid out.
+The last development layouts took every fix above that was kept. Each revision below had a whole
+sign-off run with ``--record``, which wrote its figures to ``signoff.csv``, and the project's
+checks named in the last column. ``svc_eco`` and ``svc_spare`` came out with the same figures as
+before the ECO stage's changes, and ``svc_fast`` and ``svc_reduced_fast`` are the layouts without
+the tree balance, rebuilt and measured again by the clock report.
 
 .. list-table::
    :header-rows: 1
@@ -190,10 +299,10 @@ the last column. The metal-only ECO revisions were not laid out.
      - SIGNOFF PASS
      - none
    * - ``svc_reduced_eco``
-     - +0.159 ns
+     - +0.113 ns
      - +0.134 ns
-     - 437,180, 47.8%
-     - FAIL, electrical alone
+     - 437,190, 47.8%
+     - SIGNOFF PASS
      - none
    * - ``svc_spare``
      - +0.097 ns
@@ -202,10 +311,22 @@ the last column. The metal-only ECO revisions were not laid out.
      - SIGNOFF PASS
      - none
    * - ``svc_reduced_spare``
-     - +0.145 ns
+     - +0.101 ns
      - +0.134 ns
-     - 440,300 with the spares
-     - FAIL, electrical alone (the same pins as ``svc_reduced_eco``)
+     - 440,310 with the spares
+     - OPEN, electrical alone (2 pins of one net, 0.896 ns)
+     - none
+   * - ``svc_metal``
+     - +0.096 ns
+     - +0.112 ns
+     - 446,380 with the spares
+     - SIGNOFF PASS
+     - none
+   * - ``svc_reduced_metal``
+     - +0.100 ns
+     - +0.133 ns
+     - 440,310 with the spares
+     - OPEN, electrical alone (the same pins as ``svc_reduced_spare``)
      - none
    * - ``svc_fast``
      - +0.088 ns
@@ -226,16 +347,6 @@ the last column. The metal-only ECO revisions were not laid out.
      - SIGNOFF PASS
      - floorplan: pass; clock report: 0.116 ns against 0.22 ns, pass
 
-``svc_reduced_eco`` fails sign-off's slew limit on nets that its ECO stage changed::
-
-    fail slew/func/ss_100C_1v60: 3 pins over; worst eco_load_slew21531/A 0.76 ns (at most 0.75), load_slew21455/A 0.7598 ns (at most 0.75)
-
-The ECO stage repairs its new nets on placement estimates with half of each limit in hand, and
-holds the start's cells, so a long new net can still come out over the limit on its routes.
-
-The speed grade's trees spread 0.269 ns (``svc_fast``) and 0.331 ns (``svc_reduced_fast``) at
-ss against their target of 0.20 ns, where release 1.3's layouts spread 0.152 and 0.142 ns. Both
-pass sign-off's own clock checks.
-
-Not run on these layouts: the project's checks of the ECO and spare-cell revisions, the
-refusal tests on their netlists, the ``--release`` runs and the hand-off.
+Not run on these layouts in the development build: the project's checks of the ECO, spare-cell
+and metal-only revisions, the refusal tests on their netlists, the ``--release`` runs and the
+hand-off. A ``make signoff`` from a clean checkout of commit 7b6710f runs all of them.

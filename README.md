@@ -73,22 +73,19 @@ RTL of every revision serves no request until 12 sample cycles after a sample re
 sample that the input register did not take reaches a point, and keeps the `CTRL` read-back and
 the coefficient guard through a fabric reset (`doc/interface.rst`, section Resets). The bench's
 three reset runs test both changes (`eco/restart_bench.patch`). The change is to become release
-1.5, and every revision is being laid out again (`runs/restart.rst`). Until a `make signoff` from
+1.5, and every revision has been laid out again (`runs/restart.rst`). Until a `make signoff` from
 a clean checkout passes, no revision is signed off on the current RTL. The development runs
 stand as follows:
 
-- `svc`, `svc_reduced`, `svc_eco`, `svc_spare`, `svc_fast`, `svc_reduced_fast` and
-  `svc_southwest` gave SIGNOFF PASS in whole development runs, with setup at ss from +0.032 ns (`svc_southwest`) to
-  +0.161 ns (`svc_reduced`) and hold from +0.110 ns to +0.135 ns. `svc` takes 44.9% of the free
-  area and `svc_reduced` 47.8%.
-- `svc_reduced_eco`, and `svc_reduced_spare` after it, fail sign-off's slew limit on three pins
-  of nets that the ECO stage changed (0.760 ns at most, against 0.75 ns).
+- `svc`, `svc_reduced`, `svc_eco`, `svc_reduced_eco`, `svc_spare`, `svc_metal`, `svc_fast`,
+  `svc_reduced_fast` and `svc_southwest` gave SIGNOFF PASS in whole development runs. `svc`
+  takes 44.9% of the free area and `svc_reduced` 47.8%.
+- `svc_reduced_spare`, and `svc_reduced_metal` after it, fail sign-off's slew limit on one net
+  that the spare stage routed again round the held wiring (0.896 ns at most, against 0.75 ns).
 - The speed grade's sample registers spread 0.269 ns and 0.331 ns at ss, against the clock
   report's target of 0.20 ns.
-- `svc_metal` and `svc_reduced_metal` are not laid out. The metal-only ECO's gate list
-  (`flow/metal_eco.tcl`) names cells that release 1.1's ECO stage made in the netlist of release
-  1.4, and it runs as released at commit 842a566. On the new spare-cell layouts the stage stops
-  at the first of them.
+- The metal-only ECO has a new gate list for the new ECO netlist (`flow/metal_eco.tcl`). Release
+  1.4's gate list names cells of release 1.4's netlist, and it runs at commit 842a566.
 
 `tb/pending` lists every revision's open item with its figure.
 
