@@ -349,4 +349,32 @@ the tree balance, rebuilt and measured again by the clock report.
 
 Not run on these layouts in the development build: the project's checks of the ECO, spare-cell
 and metal-only revisions, the refusal tests on their netlists, the ``--release`` runs and the
-hand-off. A ``make signoff`` from a clean checkout of commit 7b6710f runs all of them.
+hand-off.
+
+Clean checkout of commit 7b6710f
+--------------------------------
+
+``make signoff`` ran on a fresh clone of commit 7b6710f with an empty build folder and an empty
+home folder, from 19:28. It was stopped at 22:22, after the ``--release`` runs of the release 1.2
+revisions, while it laid out the speed grade, because it would not have ended within the time
+left. Up to there it rebuilt every revision of releases 1.0 to 1.2 from the RTL to GDS::
+
+    SIGNOFF PASS svc: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS svc_reduced: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS svc_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS svc_reduced_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS svc_spare: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF OPEN svc_reduced_spare (not signed off): 30 passed; open: electrical; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS svc_metal: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF OPEN svc_reduced_metal (not signed off): 30 passed; open: electrical; not applicable: rebuilt, levels, faults
+
+The ``--release`` runs gave SIGNOFF PASS for ``svc_spare`` and ``svc_metal`` and FAIL on the same
+electrical item for ``svc_reduced_spare`` and ``svc_reduced_metal``, since a release run takes no
+pending row. The project's checks on these eight layouts passed: the floorplan, scan and spare
+check, ``notch-check``, ``scan-sim``, ``reset-sim``, ``clock-report`` (which holds no target at
+90 MHz), ``points-wrap``, ``refusal-failures`` and ``spare-check-bad-inputs``. ``svc``'s figures
+came out as in the development build: setup +0.116 ns at ss (tt +2.424, ff +3.369), hold +0.110
+ns at ff, 441,790 um2 of cells, 0.58% (10.4 mV) of static drop at 110.7 mW (estimate), 99.5% of
+lines and 98.5% of branches covered, 100% and 95% of mutants caught.
+
+Not run from a clean checkout: the speed grade, the derivative and the hand-off (see below).

@@ -74,8 +74,11 @@ sample that the input register did not take reaches a point, and keeps the `CTRL
 the coefficient guard through a fabric reset (`doc/interface.rst`, section Resets). The bench's
 three reset runs test both changes (`eco/restart_bench.patch`). The change is to become release
 1.5, and every revision has been laid out again (`runs/restart.rst`). Until a `make signoff` from
-a clean checkout passes, no revision is signed off on the current RTL. The development runs
-stand as follows:
+a clean checkout passes, no revision is signed off on the current RTL. A `make signoff` from a
+clean checkout of commit 7b6710f was stopped after the revisions of releases 1.0 to 1.2. Up to
+there it gave SIGNOFF PASS for `svc`, `svc_reduced`, `svc_eco`, `svc_reduced_eco`, `svc_spare`
+and `svc_metal`, OPEN on one item for `svc_reduced_spare` and `svc_reduced_metal`, and the
+project's checks passed. The development runs stand as follows:
 
 - `svc`, `svc_reduced`, `svc_eco`, `svc_reduced_eco`, `svc_spare`, `svc_metal`, `svc_fast`,
   `svc_reduced_fast` and `svc_southwest` gave SIGNOFF PASS in whole development runs. `svc`
