@@ -377,4 +377,18 @@ came out as in the development build: setup +0.116 ns at ss (tt +2.424, ff +3.36
 ns at ff, 441,790 um2 of cells, 0.58% (10.4 mV) of static drop at 110.7 mW (estimate), 99.5% of
 lines and 98.5% of branches covered, 100% and 95% of mutants caught.
 
-Not run from a clean checkout: the speed grade, the derivative and the hand-off (see below).
+A second fresh clone of commit 7b6710f ran ``make fast-signoff`` from 21:58 and then ``make
+southwest-signoff``. The speed grade was rebuilt from its synthesis::
+
+    SIGNOFF PASS svc_fast: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS svc_reduced_fast: 32 passed; not applicable: levels, faults
+
+with setup +0.088 and +0.135 ns at ss and hold +0.123 and +0.122 ns at ff, as in the development
+build. The floorplan checks (43.9% and 47.7% of the free area), ``scan-sim``, ``reset-sim``,
+``notch-check`` and ``fast-check-bad-inputs`` passed, and the clock report failed on the open
+item::
+
+    clock-report: func ss_100C_1v60: FAIL, register skew over the target of 0.2 ns: sample_clk 0.269 ns
+    clock-report: func ss_100C_1v60: FAIL, register skew over the target of 0.2 ns: sample_clk 0.331 ns
+
+Not run from a clean checkout: the speed grade's ``--release`` runs and the hand-off.
