@@ -391,4 +391,14 @@ item::
     clock-report: func ss_100C_1v60: FAIL, register skew over the target of 0.2 ns: sample_clk 0.269 ns
     clock-report: func ss_100C_1v60: FAIL, register skew over the target of 0.2 ns: sample_clk 0.331 ns
 
-Not run from a clean checkout: the speed grade's ``--release`` runs and the hand-off.
+``make southwest-signoff`` then rebuilt the derivative from its synthesis and ended without an
+error::
+
+    SIGNOFF PASS svc_southwest: 32 passed; not applicable: levels, faults
+
+with setup +0.032 ns at ss and hold +0.110 ns at ff, 43.6% of the free area, and its register
+spread within the target of 0.22 ns in every mode and corner. Its floorplan, spare and notch
+checks, ``scan-sim``, ``reset-sim`` and ``southwest-check-bad-inputs`` passed.
+
+Not run from a clean checkout: the ``--release`` runs of the speed grade and the derivative, and
+the hand-off.

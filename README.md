@@ -78,9 +78,10 @@ a clean checkout passes, no revision is signed off on the current RTL. A `make s
 clean checkout of commit 7b6710f was stopped after the revisions of releases 1.0 to 1.2. Up to
 there it gave SIGNOFF PASS for `svc`, `svc_reduced`, `svc_eco`, `svc_reduced_eco`, `svc_spare`
 and `svc_metal`, OPEN on one item for `svc_reduced_spare` and `svc_reduced_metal`, and the
-project's checks passed. A second clean clone of the same commit gave SIGNOFF PASS for `svc_fast`
-and `svc_reduced_fast`, whose clock report failed on its open item. The development runs stand
-as follows:
+project's checks passed. A second clean clone of the same commit gave SIGNOFF PASS for
+`svc_fast`, `svc_reduced_fast` and `svc_southwest`, and the speed grade's clock report failed on
+its open item. The `--release` runs of the speed grade and the derivative and the hand-off were
+not run on this RTL. The development runs stand as follows:
 
 - `svc`, `svc_reduced`, `svc_eco`, `svc_reduced_eco`, `svc_spare`, `svc_metal`, `svc_fast`,
   `svc_reduced_fast` and `svc_southwest` gave SIGNOFF PASS in whole development runs. `svc`
