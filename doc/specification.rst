@@ -525,6 +525,13 @@ cell's low output and every output is open. A spare flip-flop has its clock, dat
 tied low, so it holds 0, joins no scan chain and takes no clock tree. The clusters go into free
 sites of the routed ECO database, and no cell of release 1.1 moves (``flow/spares.tcl``).
 
+A net whose li1 or met1 wire crosses a spare's pins is routed again, with every other wire held.
+Round the held wiring such a net can come out far longer than before, so the stage works in up to
+six rounds (``flow/metal_eco.mk``). A net that one round routes past the routed slew limit of
+0.62 ns at ss (``flow/settings.tcl``) or the antenna rule keeps its wire in every later round,
+because no spare is then placed under it. The last round's layout stands. An antenna fault left
+by it stops the stage, and its slew is judged by sign-off.
+
 A late fix in this block is most often an inversion, a gating term, a select or a retimed bit, and
 in the AHB slave and the settings hand-over a compare of a register field. In the axis logic it is
 an adder's or a select's bit. Three recipes follow from that.

@@ -71,19 +71,34 @@ SPARE_REDUCED_DIR = build/$(REDUCED_SPARE)
 # 0.13 ns in the reduced revision and a slew miss in its metal-only ECO (runs/spares.rst).
 SPARE_TOP_LAYER = met4
 SPARE_HELD_LAYERS =
+# Rounds of the stage: a net that a round routes past the routed slew limit or the antenna rule
+# keeps its wire in the next, since no spare may then cover it. The last round's layout stands,
+# and sign-off judges its slew. An antenna fault left by the last round fails the stage.
+SPARE_ROUNDS = 1 2 3 4 5 6
 
 define spare_revision
-$(call content_stamp,spare_routed,flow/spares.tcl flow/hold_route.tcl flow/eco_finish.tcl flow/eco_timing.tcl $(LAYOUT_SCRIPTS),$(SPARE_TOP_LAYER) $(SPARE_HELD_LAYERS),$(1)/stamps)
+$(call content_stamp,spare_routed,flow/spares.tcl flow/hold_route.tcl flow/eco_finish.tcl flow/eco_timing.tcl $(LAYOUT_SCRIPTS),$(SPARE_TOP_LAYER) $(SPARE_HELD_LAYERS) $(SPARE_ROUNDS),$(1)/stamps)
 
 $(1)/routed.odb: $(2)/routed.odb $(1)/stamps/spare_routed.sha256 $$(LAYOUT_TIMING)
 	mkdir -p $(1)
 	cp -f $(2)/scan_chains.txt $(2)/power_sources.toml $(1)/
-	$$(LAYOUT_ENV) RESULTS=$(1) START_DB=$(2)/routed.odb $$(PNR_RUN) -log $(1)/spares.log flow/spares.tcl
-	$$(LAYOUT_ENV) RESULTS=$(1) RELEASE_LAYERS="li1 met1" HELD_LAYERS="$$(SPARE_HELD_LAYERS)" TOP_LAYER=$$(SPARE_TOP_LAYER) ROUTER_CELLS=1 \
-	    $$(PNR_RUN) -log $(1)/spare_route.log flow/hold_route.tcl
-	$$(LAYOUT_ENV) RESULTS=$(1) ECO_REGISTERS= \
-	    RC_RULES_SLOW=$$(call VIEW_RC_RULES,ss_100C_1v60) RC_RULES_FAST=$$(call VIEW_RC_RULES,ff_n40C_1v95) \
-	    $$(PNR_RUN) -log $(1)/spare_finish.log flow/eco_finish.tcl
+	rm -f $(1)/spare_keep_off.txt
+	for round in $$(SPARE_ROUNDS); do \
+	  echo "spare stage: round $$$$round"; \
+	  $$(LAYOUT_ENV) RESULTS=$(1) START_DB=$(2)/routed.odb SPARE_KEEP_OFF=$(1)/spare_keep_off.txt \
+	      $$(PNR_RUN) -log $(1)/spares.log flow/spares.tcl || exit 1; \
+	  $$(LAYOUT_ENV) RESULTS=$(1) RELEASE_LAYERS="li1 met1" HELD_LAYERS="$$(SPARE_HELD_LAYERS)" TOP_LAYER=$$(SPARE_TOP_LAYER) ROUTER_CELLS=1 \
+	      $$(PNR_RUN) -log $(1)/spare_route.log flow/hold_route.tcl || exit 1; \
+	  $$(LAYOUT_ENV) RESULTS=$(1) ECO_REGISTERS= SPARE_SLEW_NETS=$(1)/spare_slew_nets.txt SPARE_ANTENNA_NETS=$(1)/spare_antenna_nets.txt \
+	      RC_RULES_SLOW=$$(call VIEW_RC_RULES,ss_100C_1v60) RC_RULES_FAST=$$(call VIEW_RC_RULES,ff_n40C_1v95) \
+	      $$(PNR_RUN) -log $(1)/spare_finish.log flow/eco_finish.tcl || exit 1; \
+	  if ! grep -q . $(1)/spare_slew_nets.txt $(1)/spare_antenna_nets.txt; then break; fi; \
+	  cat $(1)/spare_slew_nets.txt $(1)/spare_antenna_nets.txt >> $(1)/spare_keep_off.txt; \
+	done; \
+	if grep -q . $(1)/spare_antenna_nets.txt; then \
+	  echo "spare stage: nets that break the antenna rule after the last round:" $$$$(cat $(1)/spare_antenna_nets.txt); \
+	  rm -f $(1)/routed.odb; exit 1; \
+	fi
 endef
 
 $(eval $(call spare_revision,$(SPARE_DIR),$(ECO_DIR)))

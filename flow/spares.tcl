@@ -106,6 +106,25 @@ foreach inst [$block getInsts] {
   take [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]
 }
 
+# Read the nets that an earlier round of this stage routed past the slew limit or the antenna rule
+# No spare goes under their wire on li1 or met1 in this round, so that they keep their routes.
+set kept_nets [dict create]
+if {[info exists ::env(SPARE_KEEP_OFF)] && [file exists $::env(SPARE_KEEP_OFF)]} {
+  set source [open $::env(SPARE_KEEP_OFF)]
+  foreach line [split [string trim [read $source]] \n] {
+    set name [string map {\\[ [ \\] ]} [string trim $line]]
+    if {$name eq ""} {
+      continue
+    }
+    if {[$block findNet $name] eq "NULL"} {
+      error "spares: no net $name, which $::env(SPARE_KEEP_OFF) names"
+    }
+    dict set kept_nets $name 1
+  }
+  close $source
+}
+puts "spares: [dict size $kept_nets] nets whose wire no spare may cover"
+
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 set wired 0
@@ -114,6 +133,7 @@ foreach net [$block getNets] {
   if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
+  set kept [dict exists $kept_nets [$net getName]]
   $shapes begin $wire
   while {[$shapes next $shape]} {
     if {[$shape isVia]} {
@@ -121,7 +141,9 @@ foreach net [$block getNets] {
     } else {
       set layer [[$shape getTechLayer] getName]
     }
-    if {$layer in {li1 met1 met2}} {
+    if {$kept && $layer in {li1 met1}} {
+      take [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+    } elseif {$layer in {li1 met1 met2}} {
       take [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $layer
       incr wired
     }
