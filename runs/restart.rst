@@ -220,6 +220,41 @@ in that stage, the routes came out the same. Placing spares away from nets that 
 nets then broke the antenna rule. ``svc_reduced_metal`` starts from this layout and carries the
 same two pins.
 
+The third change leaves the placement of the spares as it was and has the stage check its own
+result. The stage's report of slew had read the fast corner's wires, which ``report_extracted``
+leaves loaded, and showed no pin over the limit. It now reads the slow corner's wires, and after
+each round it lists every routed net with a pin over the routed slew limit of 0.62 ns
+(``flow/settings.tcl``) or an antenna fault. The next round places the spares again with none
+under those nets' li1 and met1 wire, so they keep their routes (``flow/spares.tcl``,
+``flow/eco_finish.tcl``, ``flow/metal_eco.mk``). Each round frees other nets, some of which come
+out long in turn, and both revisions came clean in the fifth round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - ``svc_spare``: nets over 0.62 ns, antenna faults
+     - ``svc_reduced_spare``: nets over 0.62 ns, antenna faults
+   * - 1
+     - 6 of 334, 0
+     - 9 of 317, 0 (``net19492`` 0.890 ns)
+   * - 2
+     - 5 of 343, 0
+     - 7 of 312, 0 (``net15741`` 0.950 ns)
+   * - 3
+     - 2 of 341, 0
+     - 2 of 316, 0 (``net17132`` 0.731 ns)
+   * - 4
+     - 0 of 344, 2
+     - 1 of 310, 1
+   * - 5
+     - 0 of 345, 0
+     - 0 of 315, 0
+
+A first version of the check stopped at the third round, and ``svc_spare`` then ended on an
+antenna fault, which the stage treated as fatal. Antenna faults now count like slew, and the
+stage runs up to six rounds.
+
 Speed grade clock trees
 -----------------------
 
@@ -259,8 +294,28 @@ without the balance had passed::
     fail slew/func/ss_100C_1v60: 2 pins over; worst antbuf23093/A 0.755 ns (at most 0.75), input19033/X 0.7537 ns (at most 0.75)
 
 The balance resizes 388 clock cells without a slew limit on the clock pins, and setup fell from
-+0.088 to +0.043 ns. The change was taken back, so ``svc_fast`` keeps the layout that passes
-sign-off, and the clock report's target stays open for both speed grade revisions.
++0.088 to +0.043 ns. The change was taken back.
+
+A second try gave the balance a slew limit of 0.20 ns at the register clock pins at ss, about
+0.14 ns at tt by the ratio of 1.5 between the corners (``-max_slew`` of the router's tree repair,
+``tools/README.rst``). In a scratch build of ``svc_fast`` its six rounds took the sample registers
+from 0.241 to 0.084 ns, with the worst clock pin at 0.207 ns against 0.223 ns without the limit.
+After the routed repair, the area recovery and the alignment of the means they spread 0.156 ns at
+ss. ``svc_reduced_fast`` is placed again from that database, and its global route then stopped
+the flow::
+
+    grt: func_slow  setup  -0.978 ns, tns    -0.978 ns, hold   0.403 ns
+    grt: 1948 gcells over the adjusted capacity
+    Error: global_route.tcl, 97 grt: timing at func_slow is too far from met for detailed routing
+
+The failing path runs from ``u_coef_hi``'s ``dout0[26]`` through 18 repair buffers to
+``u_coef.access_read_data[26]``, whose read select was placed in the passage 470 um south of the
+macro and whose register 575 um east of the select. The reduced revision's placement from the
+unbalanced base had 1,431 gcells over the adjusted capacity and +0.184 ns at the same stage. The
+speed grade's two revisions are built as a chain, so the balance of the base cannot be kept
+without a new layout of the reduced revision, and the change was taken back. ``svc_fast`` and
+``svc_reduced_fast`` keep the layouts that pass sign-off, and the clock report's target stays
+open for both.
 
 Results
 -------
