@@ -526,11 +526,12 @@ tied low, so it holds 0, joins no scan chain and takes no clock tree. The cluste
 sites of the routed ECO database, and no cell of release 1.1 moves (``flow/spares.tcl``).
 
 A net whose li1 or met1 wire crosses a spare's pins is routed again, with every other wire held.
-Round the held wiring such a net can come out far longer than before, so the stage works in up to
-six rounds (``flow/metal_eco.mk``). A net that one round routes past the routed slew limit of
-0.62 ns at ss (``flow/settings.tcl``) or the antenna rule keeps its wire in every later round,
-because no spare is then placed under it. The last round's layout stands. An antenna fault left
-by it stops the stage, and its slew is judged by sign-off.
+Round the held wiring such a net can come out far longer than before, so in the reduced outline
+the stage works in up to six rounds (``flow/metal_eco.mk``). A net that one round routes past the
+routed slew limit of 0.62 ns at ss (``flow/settings.tcl``) or the antenna rule keeps its wire in
+every later round, because no spare is then placed under it. The last round's layout stands. An
+antenna fault left by it stops the stage, and its slew is judged by sign-off. The base takes one
+round, because the nets that it leaves over 0.62 ns meet sign-off's limit of 0.75 ns.
 
 A late fix in this block is most often an inversion, a gating term, a select or a retimed bit, and
 in the AHB slave and the settings hand-over a compare of a register field. In the axis logic it is

@@ -73,17 +73,21 @@ SPARE_TOP_LAYER = met4
 SPARE_HELD_LAYERS =
 # Rounds of the stage: a net that a round routes past the routed slew limit or the antenna rule
 # keeps its wire in the next, since no spare may then cover it. The last round's layout stands,
-# and sign-off judges its slew. An antenna fault left by the last round fails the stage.
-SPARE_ROUNDS = 1 2 3 4 5 6
+# and sign-off judges its slew. An antenna fault left by the last round fails the stage. The base
+# takes one round: the nets that its first round leaves over the flow's limit meet sign-off's, and
+# the spares of its fifth round left two spacing faults in the metal-only ECO's routes
+# (runs/restart.rst).
+SPARE_ROUNDS = 1
+SPARE_REDUCED_ROUNDS = 1 2 3 4 5 6
 
 define spare_revision
-$(call content_stamp,spare_routed,flow/spares.tcl flow/hold_route.tcl flow/eco_finish.tcl flow/eco_timing.tcl $(LAYOUT_SCRIPTS),$(SPARE_TOP_LAYER) $(SPARE_HELD_LAYERS) $(SPARE_ROUNDS),$(1)/stamps)
+$(call content_stamp,spare_routed,flow/spares.tcl flow/hold_route.tcl flow/eco_finish.tcl flow/eco_timing.tcl $(LAYOUT_SCRIPTS),$(SPARE_TOP_LAYER) $(SPARE_HELD_LAYERS) $(3),$(1)/stamps)
 
 $(1)/routed.odb: $(2)/routed.odb $(1)/stamps/spare_routed.sha256 $$(LAYOUT_TIMING)
 	mkdir -p $(1)
 	cp -f $(2)/scan_chains.txt $(2)/power_sources.toml $(1)/
 	rm -f $(1)/spare_keep_off.txt
-	for round in $$(SPARE_ROUNDS); do \
+	for round in $(3); do \
 	  echo "spare stage: round $$$$round"; \
 	  $$(LAYOUT_ENV) RESULTS=$(1) START_DB=$(2)/routed.odb SPARE_KEEP_OFF=$(1)/spare_keep_off.txt \
 	      $$(PNR_RUN) -log $(1)/spares.log flow/spares.tcl || exit 1; \
@@ -101,8 +105,8 @@ $(1)/routed.odb: $(2)/routed.odb $(1)/stamps/spare_routed.sha256 $$(LAYOUT_TIMIN
 	fi
 endef
 
-$(eval $(call spare_revision,$(SPARE_DIR),$(ECO_DIR)))
-$(eval $(call spare_revision,$(SPARE_REDUCED_DIR),$(ECO_REDUCED_DIR)))
+$(eval $(call spare_revision,$(SPARE_DIR),$(ECO_DIR),$(SPARE_ROUNDS)))
+$(eval $(call spare_revision,$(SPARE_REDUCED_DIR),$(ECO_REDUCED_DIR),$(SPARE_REDUCED_ROUNDS)))
 $(foreach dir,$(SPARE_DIR) $(SPARE_REDUCED_DIR),$(eval $(call finish_revision,$(dir))))
 
 # Metal-only ECO of each spare-cell revision: the gate list wired from spare cells, with no cell
@@ -112,23 +116,29 @@ METAL_REDUCED = $(TOP)_reduced_metal
 METAL_REDUCED_DIR = build/$(METAL_REDUCED)
 METAL_TOP_LAYER = met4
 METAL_HELD_LAYERS = via3 met4 via4 met5
+# Nets over the spares' pins that are freed for the router, by their layers. In the reduced outline,
+# whose spares the spare stage's rounds place anew, the router left a short between two of the
+# change's nets at an OR4 of the cluster with li1 and met1 freed, and routed clean with met2 freed
+# as well (runs/restart.rst).
+METAL_RELEASE_LAYERS = li1 met1
+METAL_REDUCED_RELEASE_LAYERS = li1 met1 met2
 
 define metal_revision
-$(call content_stamp,metal_routed,flow/metal_eco.tcl flow/hold_route.tcl flow/eco_finish.tcl flow/eco_timing.tcl $(LAYOUT_SCRIPTS),$(METAL_TOP_LAYER) $(METAL_HELD_LAYERS) $(ECO_REGISTERS),$(1)/stamps)
+$(call content_stamp,metal_routed,flow/metal_eco.tcl flow/hold_route.tcl flow/eco_finish.tcl flow/eco_timing.tcl $(LAYOUT_SCRIPTS),$(METAL_TOP_LAYER) $(METAL_HELD_LAYERS) $(3) $(ECO_REGISTERS),$(1)/stamps)
 
 $(1)/routed.odb: $(METAL_SYNTH) $(2)/routed.odb $(1)/stamps/metal_routed.sha256 $$(LAYOUT_TIMING)
 	mkdir -p $(1)
 	cp -f $(2)/scan_chains.txt $(2)/power_sources.toml $(1)/
 	$$(LAYOUT_ENV) RESULTS=$(1) START_DB=$(2)/routed.odb $$(PNR_RUN) -log $(1)/metal_eco.log flow/metal_eco.tcl
-	$$(LAYOUT_ENV) RESULTS=$(1) RELEASE_LAYERS="li1 met1" HELD_LAYERS="$$(METAL_HELD_LAYERS)" TOP_LAYER=$$(METAL_TOP_LAYER) \
+	$$(LAYOUT_ENV) RESULTS=$(1) RELEASE_LAYERS="$(3)" HELD_LAYERS="$$(METAL_HELD_LAYERS)" TOP_LAYER=$$(METAL_TOP_LAYER) \
 	    ROUTER_CELLS=0 $$(PNR_RUN) -log $(1)/metal_route.log flow/hold_route.tcl
 	$$(LAYOUT_ENV) RESULTS=$(1) ECO_REGISTERS="$$(ECO_REGISTERS)" \
 	    RC_RULES_SLOW=$$(call VIEW_RC_RULES,ss_100C_1v60) RC_RULES_FAST=$$(call VIEW_RC_RULES,ff_n40C_1v95) \
 	    $$(PNR_RUN) -log $(1)/metal_finish.log flow/eco_finish.tcl
 endef
 
-$(eval $(call metal_revision,$(METAL_DIR),$(SPARE_DIR)))
-$(eval $(call metal_revision,$(METAL_REDUCED_DIR),$(SPARE_REDUCED_DIR)))
+$(eval $(call metal_revision,$(METAL_DIR),$(SPARE_DIR),$(METAL_RELEASE_LAYERS)))
+$(eval $(call metal_revision,$(METAL_REDUCED_DIR),$(SPARE_REDUCED_DIR),$(METAL_REDUCED_RELEASE_LAYERS)))
 $(foreach dir,$(METAL_DIR) $(METAL_REDUCED_DIR),$(eval $(call finish_revision,$(dir))))
 
 METAL_FINAL = $(foreach dir,$(SPARE_DIR) $(SPARE_REDUCED_DIR) $(METAL_DIR) $(METAL_REDUCED_DIR),$(dir)/final.def $(dir)/final.gds \

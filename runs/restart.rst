@@ -255,6 +255,24 @@ A first version of the check stopped at the third round, and ``svc_spare`` then 
 antenna fault, which the stage treated as fatal. Antenna faults now count like slew, and the
 stage runs up to six rounds.
 
+The metal-only ECO then failed on both new layouts. In ``svc_reduced_metal`` the router left a
+short on met1 between two of the change's nets at the OR4 ``spare_regs_09``, which takes
+``ratio_any_d`` on its D pin and drives ``ratio_low_bits``, and the extraction stopped::
+
+    violation type: Short
+        srcs: net:metal_eco_ratio_any_d net:metal_eco_ratio_low_bits
+        bbox = (1635.0000, 1111.9000) - (1636.5200, 1112.0400) on Layer met1
+    [ERROR RCX-0577] 2 faults of the layout; no parasitics are kept.
+
+Three further calls of the detailed router from the left wires kept the short, and that change was
+taken back. With the nets that have met2 over the spares' pins freed as well (36 freed nets and 73
+to route, against the goal's ceiling of 94), the reduced revision routed clean. In ``svc_metal``
+the fifth round's spares left two met2 spacing faults between nets of the start near (1412, 925)
+um, with either set of freed layers. The base's first round had left six nets over the flow's limit
+of 0.62 ns, which sign-off had read within its 0.75 ns, so the base takes one round and keeps the
+layout that passed sign-off before, and only the reduced revision runs the rounds and frees met2 in
+the metal-only ECO (``flow/metal_eco.mk``).
+
 Speed grade clock trees
 -----------------------
 
