@@ -273,6 +273,31 @@ of 0.62 ns, which sign-off had read within its 0.75 ns, so the base takes one ro
 layout that passed sign-off before, and only the reduced revision runs the rounds and frees met2 in
 the metal-only ECO (``flow/metal_eco.mk``).
 
+``make metal-signoff`` on the development build then gave SIGNOFF PASS for all four revisions,
+and the project's checks of the four passed. ``svc_spare`` and ``svc_metal`` came out with the
+figures of the Results table below. The reduced revisions' worst slew is now on a macro pin::
+
+    pass slew/func/ss_100C_1v60: 0 pins over; worst u_coef.u_coef_hi.u_macro/addr0[6] 0.6236 ns (at most 0.75)
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - setup at ss
+     - hold at ff
+     - cells added, nets rerouted
+     - cell area (um2)
+   * - ``svc_reduced_spare``
+     - +0.104 ns
+     - +0.134 ns
+     - 398 (ceiling 398), 168 (ceiling 910)
+     - 440,312 with the spares, 47.8% for the function
+   * - ``svc_reduced_metal``
+     - +0.105 ns
+     - +0.134 ns
+     - 0, 63 (ceiling 94)
+     - 440,312
+
 Speed grade clock trees
 -----------------------
 

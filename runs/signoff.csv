@@ -107,14 +107,14 @@ svc_reduced_metal,die_area_um2,3.43834e+06
 svc_reduced_metal,excepted_endpoints,496
 svc_reduced_metal,exceptions,10
 svc_reduced_metal,free_utilisation_pct,47.8438
-svc_reduced_metal,hold_slack_ns,0.133354
+svc_reduced_metal,hold_slack_ns,0.133655
 svc_reduced_metal,max_delays_ns,11.111
 svc_reduced_metal,period_ns,11.111
-svc_reduced_metal,power_mw,109.679
-svc_reduced_metal,setup_slack_ns,0.100297
+svc_reduced_metal,power_mw,109.657
+svc_reduced_metal,setup_slack_ns,0.104585
 svc_reduced_metal,synth_cells,37829
 svc_reduced_metal,timed_endpoints,27309
-svc_reduced_metal,wire_length_um,1.93175e+06
+svc_reduced_metal,wire_length_um,1.92895e+06
 svc_reduced_spare,bench_points_per_kcycle,1000
 svc_reduced_spare,cell_area_um2,440312
 svc_reduced_spare,core_area_um2,3.41441e+06
@@ -122,14 +122,14 @@ svc_reduced_spare,die_area_um2,3.43834e+06
 svc_reduced_spare,excepted_endpoints,496
 svc_reduced_spare,exceptions,10
 svc_reduced_spare,free_utilisation_pct,47.8438
-svc_reduced_spare,hold_slack_ns,0.133582
+svc_reduced_spare,hold_slack_ns,0.133859
 svc_reduced_spare,max_delays_ns,11.111
 svc_reduced_spare,period_ns,11.111
-svc_reduced_spare,power_mw,109.676
-svc_reduced_spare,setup_slack_ns,0.100888
+svc_reduced_spare,power_mw,109.654
+svc_reduced_spare,setup_slack_ns,0.104001
 svc_reduced_spare,synth_cells,37045
 svc_reduced_spare,timed_endpoints,27309
-svc_reduced_spare,wire_length_um,1.9295e+06
+svc_reduced_spare,wire_length_um,1.92696e+06
 svc_southwest,bench_points_per_kcycle,1000
 svc_southwest,cell_area_um2,431411
 svc_southwest,core_area_um2,3.48393e+06
