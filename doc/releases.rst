@@ -381,8 +381,8 @@ The following is still open after release 1.4:
   row.
 
 
-Release 1.5, in progress
-------------------------
+Release 1.5
+-----------
 
 Release 1.5 changes every revision. Its RTL (commit fe0bce2) serves no request until 12 sample
 cycles after a sample reset, so that no sample that the input register did not take reaches a
@@ -394,9 +394,74 @@ Every revision is laid out again from its synthesis, and the flow changed with i
 now repairs and recovers area on its routed design, the 90 MHz base chain repairs with 0.2 ns of
 setup in hand, and the routed slew limit is 0.62 ns (``runs/restart.rst``). The ECO stage takes a
 net that drives exactly one buffer behind that buffer, and a routed repair follows it that
-buffers only the nets that miss a limit, with every cell of the start held. The metal-only ECO
-has a new gate list of 14 spare cells for the new ECO netlist. Release 1.4's gate list runs at
-commit 842a566.
+buffers only the nets that miss a limit, with every cell of the start held. The spare stage of
+the reduced outline places its spares in up to six rounds, keeping them off nets that an earlier
+round routed past the routed slew limit or the antenna rule, and the reduced revision's
+metal-only ECO frees the nets with met2 over the spares' pins as well. The metal-only ECO has a
+new gate list of 14 spare cells for the new ECO netlist. Release 1.4's gate list runs at commit
+842a566.
 
-The release is not declared. The development runs' state is given in the README and in
-``runs/restart.rst``.
+The release is declared on commit 39768a7. Its sign-off ran on clean checkouts
+(``runs/release_1_5.rst``), and the README's table gives the figures of ``svc``, ``svc_reduced``
+and the speed grade. All eleven revisions give SIGNOFF PASS, the seven ``--release`` runs pass,
+and the project's checks pass on every revision except the speed grade's clock report, so the
+speed grade is not signed off. The figures of the other revisions follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - setup at ss
+     - hold at ff
+     - utilization, spares apart
+     - other figures
+   * - ``svc_eco``
+     - +0.093 ns
+     - +0.110 ns
+     - 45.0%
+     - 79 cells added, 187 nets rerouted
+   * - ``svc_reduced_eco``
+     - +0.113 ns
+     - +0.134 ns
+     - 47.8%
+     - 94 cells added, 261 nets rerouted
+   * - ``svc_spare``
+     - +0.097 ns
+     - +0.112 ns
+     - 45.0%
+     - 533 cells added (ceiling 533), 208 nets rerouted (ceiling 1,207), farthest register 499.8 um
+       from a spare
+   * - ``svc_reduced_spare``
+     - +0.104 ns
+     - +0.134 ns
+     - 47.8%
+     - 398 added (398), 168 rerouted (910), farthest register 469.6 um
+   * - ``svc_metal``
+     - +0.096 ns
+     - +0.112 ns
+     - 45.0%
+     - no cell changed, 51 nets rerouted (ceiling 94)
+   * - ``svc_reduced_metal``
+     - +0.105 ns
+     - +0.134 ns
+     - 47.8%
+     - no cell changed, 63 nets rerouted (94)
+   * - ``svc_southwest``
+     - +0.032 ns
+     - +0.110 ns
+     - 43.6%
+     - registers within 0.116 ns at ss against 0.22 ns, 0.57% of static drop (estimate)
+
+The following is still open after release 1.5:
+
+- The speed grade's sample registers spread 0.269 ns (``svc_fast``) and 0.331 ns
+  (``svc_reduced_fast``) at ss, against the target of 0.20 ns, so the speed grade is not signed
+  off on that target. The east trunk nets extract with 30 to 40% more capacitance than the tree
+  builder priced. Two balances of ``svc_fast``'s routed trees were taken back: without a slew limit
+  it broke sign-off's clock pin slew at tt, and with one the reduced revision, which is placed from
+  the base's database, stopped at global route (``runs/restart.rst``).
+- ``flow/reduced_route.tcl`` extracts the routed wires before its area recovery without
+  ``-for_timing``, so that extraction does not reach the timer, and the recovery judges setup on
+  whatever parasitics the timer holds then. This was found by reading the script and was not
+  measured. Changing it changes every layout that recovers area, and it was left for a later
+  release.

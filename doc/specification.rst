@@ -584,8 +584,9 @@ alone and its falling output 0.30 ns later, and the wire's own RC delay adds 9 p
 costs 0.49 ns on the worse edge, 4.4% of the sample period and 2.4% of the fabric period, and a
 fix that goes out and back costs about 0.97 ns. How many sample paths have that in hand was not
 measured. A fix on the unwrap or grid loop takes its spares from the datapath cluster beside it.
-The farthest registers are those in the middle of the delay channels and at the west end of the
-coefficient channel, about 470 um from a spare.
+The table gives the floorplan check's figures on the layouts of release 1.5, in which the
+farthest register is a merge register in the base (``u_merge.merged[7]``) and a delay buffer's
+write register in the reduced revision.
 
 .. list-table::
    :header-rows: 1
@@ -600,15 +601,15 @@ coefficient channel, about 470 um from a spare.
      - 33
      - 500
      - 4,043.9 um\ :sup:`2`
-     - 471.7 um
+     - 499.8 um
    * - reduced (``svc_reduced_spare``)
      - 24
      - 374
      - 3,030.4 um\ :sup:`2`
-     - 472.5 um
+     - 469.6 um
 
-The base has about 1.2% of its 42,723 placed cells as spares and the reduced revision about
-0.9%. The reduced revision has fewer because its narrower east column leaves out the grid's
+The base has about 1.1% of its 46,034 placed cells as spares and the reduced revision about
+0.8% of 45,732. The reduced revision has fewer because its narrower east column leaves out the grid's
 easternmost column. The spare area is reported apart from the function's cells, and the
 utilization targets of 44% and 47% apply to the function's cells alone.
 

@@ -298,6 +298,24 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - not rerouted globally
      - 0 sign-off (2 router markers in each)
      - 442,220 / 437,190 / 446,380 / 440,310 / 446,380 / 440,310; svc_fast's register spread 0.164 ns with the balance, 0.269 ns without
+   * - :doc:`restart`
+     - 3134822 to 39768a7, on the development build and a scratch build
+     - the spare stage in rounds (both outlines, then the reduced one alone) and the reduced metal-only ECO with met2 freed; svc_fast's routed trees balanced with a clock pin slew limit in a scratch build, taken back; make metal-signoff: SIGNOFF PASS for svc_spare, svc_reduced_spare, svc_metal and svc_reduced_metal, the last two also with --record
+     - +0.097 / +0.104 / +0.096 / +0.105 (svc_spare, svc_reduced_spare, svc_metal, svc_reduced_metal); svc_reduced_fast from the balanced base stopped at global route at -0.978
+     - 0
+     - +0.112 / +0.134 / +0.112 / +0.134
+     - not rerouted globally; 1,948 for svc_reduced_fast from the balanced base, against 1,431
+     - 0 sign-off (2 router markers in each)
+     - 446,383 / 440,312 / 446,383 / 440,312; svc_fast's register spread 0.156 ns with the bounded balance
+   * - :doc:`release_1_5`
+     - 39768a7 and 5161241, clean checkouts
+     - make signoff on releases 1.0 to 1.2, the speed grade's and the derivative's sign-off and --release runs, make handoff of all eleven revisions
+     - +0.116 / +0.161 / +0.093 / +0.113 / +0.097 / +0.104 / +0.096 / +0.105 / +0.088 / +0.135 / +0.032 (svc, svc_reduced, svc_eco, svc_reduced_eco, svc_spare, svc_reduced_spare, svc_metal, svc_reduced_metal, svc_fast, svc_reduced_fast, svc_southwest)
+     - 0
+     - +0.110 / +0.135 / +0.110 / +0.134 / +0.112 / +0.134 / +0.112 / +0.134 / +0.123 / +0.118 / +0.110
+     - as in runs/restart.rst
+     - 0 sign-off (2 router markers in each)
+     - 441,790 (svc, 44.9%), 436,698 (svc_reduced, 47.8%), 436,333 (svc_fast), 438,583 (svc_reduced_fast), 431,411 (svc_southwest)
 
 Sign-off's main figures of the last whole run are kept in ``signoff.csv``, which
 ``signoff run --record`` writes.

@@ -13,35 +13,34 @@ at 90 MHz with six SRAM macros in an L-shaped outline, and it is programmed over
 ## Targets and results
 
 `svc` is the base outline (1,873 x 1,873 um). `svc_reduced` (1,835.74 x 1,873 um) leaves a strip
-along the east edge to the trace averager. Their figures come from the whole sign-off runs of
-release 1.0 (`runs/release.rst`), one for each revision, unless the row names another run.
-Figures on paths that touch the SRAMs, power and IR drop rest on the SRAMs' typical-only views and
-are estimates.
+along the east edge to the trace averager. Their figures come from the clean-checkout sign-off
+runs of release 1.5 (`runs/release_1_5.rst`). Figures on paths that touch the SRAMs, power and IR
+drop rest on the SRAMs' typical-only views and are estimates.
 
 The speed grade (`svc_fast` and `svc_reduced_fast`) runs the sample clock at 100 MHz (10.0 ns,
 0.30 ns setup uncertainty) with the function of release 1.2. Each of its revisions is a drop-in
 for the 90 MHz revision of the same outline, with the same die, pins, pin order and latency. Its
 targets are those of the specification, with the port budgets kept in the same nanoseconds and
 the SRAM power for the IR-drop figure scaled to 8.9 mW per 512x32 macro and 5.6 mW per 256x32
-macro. Its figures come from the whole sign-off runs of release 1.3 (`runs/release_1_3.rst`).
-Both revisions give SIGNOFF PASS and pass the project's own checks, among them the clock report's
-register spread target of 0.20 ns.
+macro. Its figures come from the same release runs. Both revisions give SIGNOFF PASS and pass the
+project's own checks except the clock report, whose register spread target of 0.20 ns they miss
+(see Status).
 
 | target | specification | svc | svc_reduced | svc_fast | svc_reduced_fast |
 | --- | --- | --- | --- | --- | --- |
-| sample clock | 90 MHz, setup at ss_100C_1v60 with 5% OCV and 3% uncertainty | setup slack +0.932 ns (tt +3.144, ff +3.774) | +0.164 ns (tt +2.639, ff +3.489) | setup slack +0.090 ns (tt +2.616, ff +3.302), at 100 MHz | +0.082 ns (tt +2.298, ff +3.114), at 100 MHz |
-| fabric clock, scan shift | 50 MHz, 25 MHz | met in both modes, shift setup +15.226 ns at ss | met, shift setup +14.046 ns at ss | met in both modes, shift setup +15.086 ns at ss | met, shift setup +14.376 ns at ss |
-| hold | ss and ff, 50 ps uncertainty | +0.101 ns (ff), +0.498 ns (ss) | +0.082 ns (ff), +0.456 ns (ss) | +0.101 ns (ff), +0.509 ns (ss) | +0.102 ns (ff), +0.396 ns (ss) |
-| port budgets | ADC 5.0 ns, sweep 4.4 ns, AHB 10 ns, trace 4.4 ns | met, port skew 0.075 ns | met, port skew 0.109 ns | met in the same nanoseconds, port skew 0.123 ns | met, port skew 0.091 ns |
-| clock skew | no target of its own, the tree builder is set to 0.10 ns | 0.137 ns (sign-off) | 0.158 ns | 0.201 ns (sign-off), registers within 0.152 ns at ss against the speed grade's target of 0.20 ns (clock report) | 0.164 ns (sign-off), registers within 0.142 ns at ss, after the routed trees are evened out |
-| modes | functional and scan shift, full scan, clock gating | 16 chains, 6,560 scan flip-flops, 26 clock gates, `scan-sim` passes | the same chains, `scan-sim` passes | the same chains and clock gates, `scan-sim` passes | the same chains, `scan-sim` passes |
-| utilization (`scripts/check_floorplan.tcl`, final DEF) | 44% in the base outline, 47% after the strip | 44.7% (439,981 um2 over 983,314 um2 free) | 47.7% (435,983 um2 over 913,790 um2 free) | 44.8% (440,661 um2 of the function's cells, spares apart) | 48.0% (438,621 um2 of the function's cells, spares apart), after area recovery on the routed design |
+| sample clock | 90 MHz, setup at ss_100C_1v60 with 5% OCV and 3% uncertainty | setup slack +0.116 ns (tt +2.424, ff +3.369) | +0.161 ns (tt +2.339, ff +3.252) | setup slack +0.088 ns (tt +2.210, ff +2.987), at 100 MHz | +0.135 ns (tt +2.064, ff +2.874), at 100 MHz |
+| fabric clock, scan shift | 50 MHz, 25 MHz | met in both modes, shift setup +13.694 ns at ss | met, shift setup +13.739 ns at ss | met in both modes, shift setup +14.466 ns at ss | met, shift setup +14.250 ns at ss |
+| hold | ss and ff, 50 ps uncertainty | +0.110 ns (ff), +0.497 ns (ss) | +0.135 ns (ff), +0.464 ns (ss) | +0.123 ns (ff), +0.416 ns (ss) | +0.118 ns (ff), +0.455 ns (ss) |
+| port budgets | ADC 5.0 ns, sweep 4.4 ns, AHB 10 ns, trace 4.4 ns | met, port skew 0.194 ns (sign-off allows 0.300 ns) | met, port skew 0.137 ns | met in the same nanoseconds, port skew 0.163 ns | met, port skew 0.232 ns |
+| clock skew | no target of its own at 90 MHz, the tree builder is set to 0.10 ns; 0.20 ns of register spread at 100 MHz | 0.306 ns (sign-off), registers within 0.327 ns at ss (clock report) | 0.205 ns, registers within 0.173 ns at ss | 0.279 ns (sign-off), registers within 0.269 ns at ss, over the target (open) | 0.317 ns (sign-off), registers within 0.331 ns at ss, over the target (open) |
+| modes | functional and scan shift, full scan, clock gating | 16 chains, 6,564 scan flip-flops, 26 clock gates, `scan-sim` passes | the same chains, `scan-sim` passes | the same chains and clock gates, `scan-sim` passes | the same chains, `scan-sim` passes |
+| utilization (`scripts/check_floorplan.tcl`, final DEF) | 44% in the base outline, 47% after the strip | 44.9% (441,790 um2 over 983,314 um2 free) | 47.8% (436,698 um2 over 913,790 um2 free) | 43.9% of the free area for the function's cells, spares apart | 47.7%, spares apart, after area recovery on the routed design |
 | outline | L in a square box with a notch of about a quarter, die area at most 3,508,129 um2 | L with a notch of 1,092.96 x 899.24 um (0.28 S2), 3,508,129 um2 of bounding box | the same notch, east strip of 37.26 um, 3,438,341 um2 | the die and every pin of `svc` (sign-off's frozen check) | the die and every pin of `svc_reduced` (floorplan check) |
 | routing layers | met1 to met4 for signals | met1 to met4, no signal on met5 | the same | met1 to met4, no signal on met5 | the same |
-| static IR drop (estimate) | 3% a rail, 8 mW per 512x32 and 5 mW per 256x32 macro | 0.58% (10.4 mV) at 110.4 mW | 0.56% (10.0 mV) at 110.2 mW | 0.64% (11.6 mV) at 123.5 mW, with 8.9 and 5.6 mW a macro | 0.62% (11.2 mV) at 122.8 mW |
+| static IR drop (estimate) | 3% a rail, 8 mW per 512x32 and 5 mW per 256x32 macro | 0.58% (10.4 mV) at 110.7 mW | 0.56% (10.0 mV) at 109.6 mW | 0.64% (11.4 mV) at 122.8 mW, with 8.9 and 5.6 mW a macro | 0.62% (11.1 mV) at 122.2 mW |
 | throughput | one point per sample | 1,000 points per 1,000 cycles on the workload run | the same netlist | 1,000 points per 1,000 cycles | the same netlist |
 | latency | at most 56 cycles beyond `LEAD` | 32 + detector skew, 40 at skew 8 (bench run `+test=skew`) | the same netlist | the same, by the release 1.2 bench at 10 ns | the same netlist |
-| size | about 38,000 cells | 35,399 at synthesis, 42,661 placed with tree, repair and taps | 43,118 placed | 38,430 at synthesis, 44,930 placed | 45,419 placed |
+| size | about 38,000 cells | 37,318 at synthesis, 45,426 placed with tree, repair and taps | 45,248 placed | 37,926 at synthesis, 44,176 placed | 44,655 placed |
 | DRC, LVS, antennas | clean | clean, with two router markers where the notch pins touch the outline (`runs/l_outline.rst`) | clean, with the same two router markers | clean, with the same two router markers | clean, with the same two router markers |
 | coverage and mutants | 90% of lines and branches, 85% and 70% of mutants caught | 99.5% of lines, 98.5% of branches, 100% and 95% of mutants | the same bench | 99.5% of lines, 98.5% of branches, 96.7% and 95% of mutants | the same bench |
 
@@ -67,41 +66,33 @@ from its own synthesis. Their targets and figures are given in [doc/releases.rst
 
 ## Status
 
-Release 1.4, declared on commit 842a566 (`runs/release_1_4.rst`), is the last declared release,
-and the figures above and in `doc/releases.rst` are those of its RTL. From commit fe0bce2 on, the
-RTL of every revision serves no request until 12 sample cycles after a sample reset, so that no
-sample that the input register did not take reaches a point, and keeps the `CTRL` read-back and
-the coefficient guard through a fabric reset (`doc/interface.rst`, section Resets). The bench's
-three reset runs test both changes (`eco/restart_bench.patch`). The change is to become release
-1.5, and every revision has been laid out again (`runs/restart.rst`). Until a `make signoff` from
-a clean checkout passes, no revision is signed off on the current RTL. A `make signoff` from a
-clean checkout of commit 7b6710f was stopped after the revisions of releases 1.0 to 1.2. Up to
-there it gave SIGNOFF PASS for `svc`, `svc_reduced`, `svc_eco`, `svc_reduced_eco`, `svc_spare`
-and `svc_metal`, OPEN on one item for `svc_reduced_spare` and `svc_reduced_metal`, and the
-project's checks passed. A second clean clone of the same commit gave SIGNOFF PASS for
-`svc_fast`, `svc_reduced_fast` and `svc_southwest`, and the speed grade's clock report failed on
-its open item. The `--release` runs of the speed grade and the derivative and the hand-off were
-not run on this RTL. The development runs stand as follows:
+Release 1.5 is declared on commit 39768a7 (`runs/release_1_5.rst`). Its RTL (commit fe0bce2)
+serves no request until 12 sample cycles after a sample reset, so that no sample that the input
+register did not take reaches a point, and keeps the `CTRL` read-back and the coefficient guard
+through a fabric reset (`doc/interface.rst`, section Resets). Every revision carries the change and
+was laid out again (`runs/restart.rst`), and the bench's three reset runs test both changes
+(`eco/restart_bench.patch`). The metal-only ECO has a new gate list for the new ECO netlist
+(`flow/metal_eco.tcl`). Release 1.4's gate list names cells of release 1.4's netlist, and it runs
+at commit 842a566.
 
-- `svc`, `svc_reduced`, `svc_eco`, `svc_reduced_eco`, `svc_spare`, `svc_metal`, `svc_fast`,
-  `svc_reduced_fast` and `svc_southwest` gave SIGNOFF PASS in whole development runs. `svc`
-  takes 44.9% of the free area and `svc_reduced` 47.8%.
-- `svc_reduced_spare`, and `svc_reduced_metal` after it, fail sign-off's slew limit on one net
-  that the spare stage routed again round the held wiring (0.896 ns at most, against 0.75 ns).
-- The speed grade's sample registers spread 0.269 ns and 0.331 ns at ss, against the clock
-  report's target of 0.20 ns.
-- The metal-only ECO has a new gate list for the new ECO netlist (`flow/metal_eco.tcl`). Release
-  1.4's gate list names cells of release 1.4's netlist, and it runs at commit 842a566.
+The release's sign-off ran on clean checkouts, in three parts side by side, because a whole
+`make signoff` takes longer than the time that was left for it. It gave SIGNOFF PASS for all
+eleven revisions, and the seven `--release` runs passed. The project's checks passed on every
+revision except the speed grade's clock report, and `make handoff` delivered all eleven
+revisions. No single `make signoff` ran from start to end on this release.
 
-`tb/pending` lists every revision's open item with its figure.
+The speed grade is not signed off. Its sample registers spread 0.269 ns (`svc_fast`) and 0.331 ns
+(`svc_reduced_fast`) at ss, against the clock report's target of 0.20 ns, and two balances of the
+routed trees were taken back (`runs/restart.rst`). `tb/pending` lists the item with its figure.
 
 The following items are open:
 
 - Paths that touch the SRAMs, and the macros' share of power, rest on the macros' typical-only
   views and are estimates.
 - The clock skew stays above the tree builder's setting of 0.10 ns because of the crowded east
-  half of the core (`runs/clock_skew.rst`). It rose again in the ECO and spare-cell revisions,
-  to 0.196 ns in `svc_reduced_spare` (`runs/eco.rst`, `runs/spares.rst`).
+  half of the core (`runs/clock_skew.rst`). Sign-off reads 0.306 ns in `svc`, 0.316 ns in
+  `svc_spare` and 0.190 ns in `svc_reduced_spare`, and every port register stays within sign-off's
+  0.300 ns of the mean (`runs/release_1_5.rst`). The 90 MHz revisions have no spread target.
 - `svc_reduced` ends global routing with more overflow than `svc` (773 against 553 gcells over
   the adjusted capacity, none short of tracks), most of it in the passage above `u_delay3`, whose
   height the macros fix. It gives setup slack back for area to hold 47%, so its margin for later
@@ -140,16 +131,19 @@ The following items are open:
   out on the detailed routes, before the routed repair. Run later, with setup met, the tool
   takes back every round, so a later change to the routed layout has no tree repair to fall back
   on (`runs/fast.rst`, attempt 8).
-- `svc_reduced_fast` reaches 48.0% by taking cells with slack to spare down one drive strength on
+- `svc_reduced_fast` reaches 47.7% by taking cells with slack to spare down one drive strength on
   its routed design (`runs/fast.rst`). Every revision now does so, and holds slew to 0.62 ns on
   its routed design, since sign-off's extraction read up to 19% more slew than the flow's on a
   long net (`runs/restart.rst`).
+- The area recovery on the routed design extracts the wires without handing them to the timer, so
+  it judges setup on the parasitics that the timer holds then. This was found by reading
+  `flow/reduced_route.tcl` and was not measured (`doc/releases.rst`, release 1.5).
+- The spare stage of the reduced outline routes again the nets over its spares' pins with every
+  other wire held, and it took five rounds to leave no net over the routed slew limit. The base's
+  stage runs one round, which leaves six routed nets over the flow's limit of 0.62 ns, and
+  sign-off reads every pin of `svc_spare` within its 0.75 ns (`runs/restart.rst`).
 
-- `svc_southwest`'s sample tree spreads 0.202 ns at ss against its target of 0.22 ns. Its trees
-  are kept as built, and routing the clock nets ahead of the others did not serve
-  (`runs/southwest.rst`).
-
-The figures of the open items of releases 1.1, 1.2 and 1.4 are given in
+The figures of the open items of releases 1.1 to 1.5 are given in
 [doc/releases.rst](doc/releases.rst).
 
 ## Building
