@@ -608,10 +608,10 @@ write register in the reduced revision.
      - 3,030.4 um\ :sup:`2`
      - 469.6 um
 
-The base has about 1.1% of its 46,034 placed cells as spares and the reduced revision about
-0.8% of 45,732. The reduced revision has fewer because its narrower east column leaves out the grid's
-easternmost column. The spare area is reported apart from the function's cells, and the
-utilization targets of 44% and 47% apply to the function's cells alone.
+The base has about 1.1% of its 46,034 placed cells as spares and the reduced revision about 0.8% of
+45,732. The reduced revision has fewer because its narrower east column leaves out the grid's
+easternmost column. The spare area is reported apart from the function's cells, and the utilization
+targets of 44% and 47% apply to the function's cells alone.
 
 Power grid
 ----------

@@ -28,11 +28,11 @@ stages:
      - 01:28 to 02:38
 
 Clone A also rebuilt the speed grade after the ``--release`` runs of release 1.2's revisions, and
-its sign-off and checks of ``svc_fast`` and ``svc_reduced_fast`` came out as clone B's, to the
-last digit printed. Commit 39768a7 differs from 5161241 only in the rules of the spare-cell and metal-only stages in
-``flow/metal_eco.mk``, which the speed grade and the derivative do not run, and in documents, so
-B's runs stand for commit 39768a7. The figures below are read from each run's ``report.json``
-and logs.
+its sign-off and checks of ``svc_fast`` and ``svc_reduced_fast`` came out as clone B's, to the last
+digit printed. Commit 39768a7 differs from 5161241 only in the rules of the spare-cell and
+metal-only stages in ``flow/metal_eco.mk``, which the speed grade and the derivative do not run,
+and in documents, so B's runs stand for commit 39768a7. The figures below are read from each run's
+``report.json`` and logs.
 
 Sign-off
 --------
