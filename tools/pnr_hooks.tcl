@@ -21,15 +21,20 @@ proc keep_logic {} {
 }
 
 # Repair slew and load on the extracted wires of a routed design, leaving hold as it is, and
-# route the changes
-proc repair_on_extracted_wires {rc_rules design_options route_options} {
-  repair_routed_timing -skip_hold -extract_args [list -ext_model_file $rc_rules] \
+# route the changes; a setup margin over 0 is the slack that the repair aims at
+proc repair_on_extracted_wires {rc_rules design_options route_options {setup_margin 0.0}} {
+  set margin_options {}
+  if {$setup_margin > 0} {
+    set margin_options [list -setup_margin $setup_margin]
+  }
+  repair_routed_timing -skip_hold {*}$margin_options -extract_args [list -ext_model_file $rc_rules] \
     -design_args $design_options -route_args $route_options
 }
 
 # Even out standing routed clock trees on their extracted wires without regard to the data paths,
-# in rounds that the router judges by skew, and route and extract the changes
-proc balance_routed_clock_trees {max_skew rc_rules route_options} {
-  repair_clock_tree -max_skew $max_skew -no_timing -rounds 6 -more_rounds \
+# in rounds that the router judges by skew and by the slew at the register clock pins, and route
+# and extract the changes
+proc balance_routed_clock_trees {max_skew max_slew rc_rules route_options} {
+  repair_clock_tree -max_skew $max_skew -max_slew $max_slew -no_timing -rounds 6 -more_rounds \
     -extract_args [list -ext_model_file $rc_rules] -route_args $route_options
 }
