@@ -743,6 +743,17 @@ the mean arrival that sign-off allows. The tree builder is set to 0.10 ns and ke
 the target for legalizing and routing. ``make clock-report`` measures the target on the routed
 layout and fails where a clock's registers spread wider.
 
+The trees do not keep the builder's balance through routing. The routed clock nets extract with
+12 to 27% more capacitance than the builder priced, most in the crowded east half, so both
+revisions even out their trees again on the extracted wires of the detailed route
+(``flow/clock_balance.tcl``). The balance resizes clock cells in rounds that keep each register
+clock pin within 0.20 ns of slew at ss, which holds sign-off's limit of 150 ps at tt. It then
+aligns the two trees' mean arrivals at ss and ff with the delay cells at the fabric clock's port,
+since the shift mode drives both trees from one clock. ``svc_fast`` balances its trees after its
+routed repair and repairs again to 0.05 ns of setup slack. ``svc_reduced_fast`` starts from the
+base's routed design before that balance, because it builds trees of its own, and balances them
+before its routed repair.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -759,8 +770,9 @@ change for them.
 Reduced speed grade
 ~~~~~~~~~~~~~~~~~~~
 
-``svc_reduced_fast`` goes on from the fast base's final database with the netlist kept cell for
-cell, as ``svc_reduced`` does from ``svc``. Placing it anew in the reduced core would need its
+``svc_reduced_fast`` goes on from the fast base's routed database with the netlist kept cell for
+cell, as ``svc_reduced`` does from ``svc``. It takes that database before the base's tree balance,
+which resizes only clock cells of trees that this revision builds again. Placing it anew in the reduced core would need its
 chains stitched again, and at 90 MHz such a placement overflowed global routing. Going on from the
 base keeps the chains and lets sign-off's frozen check compare the netlist itself. The floorplan
 check holds every pin to those of ``svc_reduced``, which that frozen check does not compare. Its
@@ -770,10 +782,10 @@ describes.
 Its clock trees are built balanced on placement wires, but the global router takes the clock nets
 that cross the crowded east column round the congestion, and the tree builder's balance does not
 survive routing there (0.54 ns of register spread at ss). The reduced speed grade therefore evens
-out its routed trees on the extracted wires of the detailed route, before the routed repair, and
-then aligns the two trees' mean arrivals again with the delay cells at the fabric clock's port
-(``flow/clock_balance.tcl``, ``runs/fast.rst``, attempt 8). The routed repair then closes setup
-on the balanced trees. The target of the section Clock trees holds unchanged.
+out its routed trees on the extracted wires of the detailed route, before the routed repair, as
+the section Clock trees describes (``runs/fast.rst``, attempt 8, and ``runs/fast_clock.rst``). The
+routed repair then closes setup on the balanced trees, and the means are aligned again after the
+area recovery. The target of the section Clock trees holds unchanged.
 
 Southwest derivative
 --------------------

@@ -1,12 +1,13 @@
 # Balance of the clock trees on the routed design's extracted wires
 #
-# The trees are built balanced on placement wires. In the reduced outline the global router takes
-# the clock nets that cross the crowded east column round the congestion, and on the routed wires
-# the sample clock's registers spread over 0.5 ns, against the tree's target of 0.20 ns
-# (doc/specification.rst, section Clock trees; runs/fast.rst, attempt 8). This stage evens out the
+# The trees are built balanced on placement wires, and the speed grade's come apart on the routed
+# wires, against the tree's target of 0.20 ns (doc/specification.rst, section Clock trees). In the
+# reduced outline the global router takes the clock nets that cross the crowded east column round
+# the congestion, and the sample clock's registers spread over 0.5 ns (runs/fast.rst, attempt 8).
+# In the base the east trunk nets extract with 30 to 40% more capacitance than the tree builder
+# priced them at, and the registers spread 0.269 ns (runs/restart.rst). This stage evens out the
 # routed trees and then aligns the two trees' mean arrivals again, since the shift mode drives both
-# from one clock. It runs on the detailed routes before the routed repair, while setup still
-# misses, so that the repair closes setup on the balanced trees.
+# from one clock. The routed repair that follows it closes the setup paths that the balance moved.
 
 source [file join [file dirname [info script]] load.tcl]
 read_stage routed
@@ -82,16 +83,25 @@ report_functional before
 
 # Even out both trees on the extracted wires without regard to the data paths, whose setup misses
 # the routed repair closes next. Judged by the data paths, the rounds kept the skew that the
-# unrepaired paths seemed to want and stopped at 0.28 ns.
-balance_routed_clock_trees $clock_max_skew $::env(RC_RULES) $route_options
-global_connect
-extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
-report_functional balanced
+# unrepaired paths seemed to want and stopped at 0.28 ns. A run with CLOCK_ALIGN_ONLY=1 comes
+# after the routed repair and the area recovery, which moved the sample registers of svc_fast
+# 0.08 ns later than the fabric registers, and only aligns the means again. Each round keeps the
+# register clock pins within the slew of clock_balance_slew at the slow corner.
+set align_only [expr {[info exists ::env(CLOCK_ALIGN_ONLY)] && $::env(CLOCK_ALIGN_ONLY)}]
+if {!$align_only} {
+  balance_routed_clock_trees $clock_max_skew $clock_balance_slew $::env(RC_RULES) $route_options
+  global_connect
+  extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
+  report_functional balanced
+}
 
 # Align the trees' mean arrivals at the slow and the fast corner with the delay cells at the later
 # clock's port, which the clock tree stage put there on placement wires. Each cell in turn tries
 # every delay cell no wider than itself, so that no other cell moves, and keeps the one that
-# leaves the worse corner's gap smallest; the turns end when no cell brings the gap closer.
+# leaves the worse corner's gap smallest; the turns end when no cell brings the gap closer. The run
+# after the repairs tries every delay cell, and the single-drive ones of clock_align_cells too, and
+# legalizes its neighbours, since no narrower cell delays the fabric clock more. A cell that leaves
+# more slew at its output than the routed limit is not taken.
 proc mean_gaps {early late} {
   set gaps {}
   foreach corner {slow fast} {
@@ -122,6 +132,10 @@ set early_clock [lindex [lsearch -all -inline -not -exact $clock_balance_clocks 
 set gaps [mean_gaps $early_clock $late_clock]
 puts [format "clock_balance: %s ahead of %s by %.3f ns at slow, %.3f ns at fast, delay cells %s" $early_clock \
   $late_clock {*}$gaps [join [lmap inst $delay_cells {[$inst getMaster] getName}]]]
+set candidates $clock_delay_cells
+if {$align_only} {
+  set candidates [concat $clock_delay_cells $clock_align_cells]
+}
 set changed [dict create]
 for {set turn 1} {$turn <= 4} {incr turn} {
   set improved 0
@@ -131,11 +145,14 @@ for {set turn 1} {$turn <= 4} {incr turn} {
     unset_dont_touch $cell
     set best_cell $current
     set best_gaps $gaps
-    foreach master $clock_delay_cells {
-      if {$master eq $current || [master_width $master] > [master_width $current]} {
+    foreach master $candidates {
+      if {$master eq $current || (!$align_only && [master_width $master] > [master_width $current])} {
         continue
       }
       replace_cell $cell $master
+      if {[get_property [get_pins -of_objects $cell -filter "direction == output"] slew_max] > $routed_slew_limit} {
+        continue
+      }
       set trial [mean_gaps $early_clock $late_clock]
       if {[worst_gap $trial] < [worst_gap $best_gaps] - 0.001} {
         set best_cell $master
@@ -157,7 +174,20 @@ for {set turn 1} {$turn <= 4} {incr turn} {
   }
 }
 
-# Route the nets of the changed delay cells again
+# Legalize round wider delay cells, and route the nets of the changed and moved cells again
+if {$align_only && [dict size $changed] > 0} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  legalize
+  foreach inst [$block getInsts] {
+    if {[dict get $places [$inst getName]] ne [$inst getLocation]} {
+      dict set changed [$inst getName] 1
+    }
+  }
+  puts "clock_balance: [dict size $changed] cells changed or moved"
+}
 if {[dict size $changed] > 0} {
   global_route -start_incremental
   foreach name [dict keys $changed] {

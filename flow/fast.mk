@@ -12,10 +12,13 @@ REDUCED_FAST_CONFIG = signoff/$(REDUCED_FAST).toml
 
 # The speed grade runs the base's stages on its own folder, with its own constraints and settings.
 # It places the spare cells between the power grid and global placement, and repairs slew and load
-# on the routed base's extracted wires as the reduced revisions do. The reduced revision goes on
-# from the fast base's final database, and evens out its clock trees on the detailed routes
-# before its routed repair (flow/clock_balance.tcl).
-FAST_MAKE = $(MAKE) BUILD=$(FAST_DIR) RTL="$(METAL_RTL)" SDC_FUNC=$(FAST_SDC) \
+# on the routed base's extracted wires as the reduced revisions do. Both revisions even out their
+# clock trees on the detailed routes (flow/clock_balance.tcl). The base does so after its routed
+# repair, and the reduced revision starts from the base's routed design before that balance and
+# balances its own trees before its routed repair. Without the balance the base's sample registers
+# spread 0.269 ns at ss, against the target of 0.20 ns, where the tree builder had them within
+# 0.052 ns (runs/restart.rst).
+FAST_MAKE = $(MAKE) BUILD=$(FAST_DIR) RTL="$(METAL_RTL)" SDC_FUNC=$(FAST_SDC) CLOCK_BALANCE=1 \
     LAYOUT_SETTINGS=$(FAST_SETTINGS) PLACE_START=spared ROUTED_REPAIR=1 REDUCED=$(REDUCED_FAST) \
     REDUCED_PLACE_DENSITY=$(REDUCED_FAST_PLACE_DENSITY) REDUCED_DOWNSIZE=1 \
     REDUCED_CLOCK_BALANCE=1

@@ -48,7 +48,7 @@ $(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_S
 $(eval $(call content_stamp,repair,flow/repair.tcl $(LAYOUT_SCRIPTS)))
 $(eval $(call content_stamp,cts,flow/cts.tcl $(LAYOUT_SCRIPTS)))
 $(eval $(call content_stamp,grt,flow/global_route.tcl $(LAYOUT_SCRIPTS)))
-$(eval $(call content_stamp,route,flow/route.tcl $(if $(ROUTED_REPAIR),flow/reduced_route.tcl) $(if $(ROUTED_DOWNSIZE),flow/downsize.tcl) flow/clock_sinks.tcl $(LAYOUT_SCRIPTS)))
+$(eval $(call content_stamp,route,flow/route.tcl $(if $(CLOCK_BALANCE),flow/clock_balance.tcl) $(if $(ROUTED_REPAIR),flow/reduced_route.tcl) $(if $(ROUTED_DOWNSIZE),flow/downsize.tcl) flow/clock_sinks.tcl $(LAYOUT_SCRIPTS)))
 $(eval $(call content_stamp,final,flow/final.tcl $(LAYOUT_SCRIPTS)))
 $(eval $(call content_stamp,views,flow/views.tcl scripts/liberty_corner.tcl $(LAYOUT_SCRIPTS)))
 $(eval $(call content_stamp,gds,flow/gds.py))
@@ -102,7 +102,10 @@ $(LAYOUT_DIR)/grt.odb: $(LAYOUT_DIR)/cts.odb $(STAMPS)/grt.sha256 $(LAYOUT_TIMIN
 
 # A revision that repairs slew and load on its extracted wires sets ROUTED_REPAIR=1, and one that
 # also gives area back on them by downsizing sets ROUTED_DOWNSIZE=1. Every revision then takes
-# registers that a repair left far from their leaf clock buffers back beside them.
+# registers that a repair left far from their leaf clock buffers back beside them. A revision that
+# sets CLOCK_BALANCE=1 keeps that design as unbalanced.odb, the start of its reduced revision, which
+# builds its own trees. It then evens out its trees on the extracted wires, repairs the paths that
+# the balance moved, aligns the two trees' means again and takes the sinks back once more.
 $(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/grt.odb $(STAMPS)/route.sha256 $(LAYOUT_TIMING)
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/route.log flow/route.tcl
 	$(if $(ROUTED_REPAIR),$(LAYOUT_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) \
@@ -111,6 +114,15 @@ $(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/grt.odb $(STAMPS)/route.sha256 $(LAYOUT_
 	    $(PNR_RUN) -log $(LAYOUT_DIR)/downsize.log flow/downsize.tcl)
 	$(LAYOUT_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) \
 	    $(PNR_RUN) -log $(LAYOUT_DIR)/clock_sinks.log flow/clock_sinks.tcl
+	$(if $(CLOCK_BALANCE),cp -f $(LAYOUT_DIR)/routed.odb $(LAYOUT_DIR)/unbalanced.odb)
+	$(if $(CLOCK_BALANCE),$(LAYOUT_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) \
+	    $(PNR_RUN) -log $(LAYOUT_DIR)/clock_balance.log flow/clock_balance.tcl)
+	$(if $(CLOCK_BALANCE),$(LAYOUT_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) BALANCE_REPAIR=1 \
+	    $(PNR_RUN) -log $(LAYOUT_DIR)/balance_repair.log flow/reduced_route.tcl)
+	$(if $(CLOCK_BALANCE),$(LAYOUT_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) CLOCK_ALIGN_ONLY=1 \
+	    $(PNR_RUN) -log $(LAYOUT_DIR)/clock_align.log flow/clock_balance.tcl)
+	$(if $(CLOCK_BALANCE),$(LAYOUT_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) \
+	    $(PNR_RUN) -log $(LAYOUT_DIR)/balance_sinks.log flow/clock_sinks.tcl)
 
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(VIEW_DIR)/$(TOP).lef &: \
     $(LAYOUT_DIR)/routed.odb $(STAMPS)/final.sha256 $(LAYOUT_COMMON)

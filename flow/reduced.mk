@@ -18,11 +18,14 @@ REDUCED_DOWNSIZE ?= 1
 # before the routed repair (flow/clock_balance.tcl). The 90 MHz revision's trees meet their
 # target as routed.
 REDUCED_CLOCK_BALANCE ?=
+# The database that the outline stage starts from: the base's final one, or the base's routed
+# design before the balance of its trees where the base balances them (CLOCK_BALANCE)
+REDUCED_BASE_DB = $(if $(CLOCK_BALANCE),$(LAYOUT_DIR)/unbalanced.odb,$(LAYOUT_DIR)/final.odb)
 
 # The stages after the outline are the base's scripts on the reduced folder. The base's chains
 # are joined again after global placement from the list that the outline stage writes, and the
 # logic is kept as frozen by a setting that the outline stage stores in the database.
-REDUCED_ENV = $(LAYOUT_ENV) RESULTS=$(REDUCED_DIR) BASE_RESULTS=$(BUILD) SCAN_LINKS=$(REDUCED_DIR)/scan_links.txt \
+REDUCED_ENV = $(LAYOUT_ENV) RESULTS=$(REDUCED_DIR) BASE_DB=$(REDUCED_BASE_DB) SCAN_LINKS=$(REDUCED_DIR)/scan_links.txt \
   PLACE_INCREMENTAL=1 PLACE_DENSITY=$(REDUCED_PLACE_DENSITY) PLACE_START=pdn
 
 # Content stamps of the stages, in the reduced folder
@@ -67,8 +70,8 @@ $(REDUCED_DIR)/grt.odb: $(REDUCED_DIR)/cts.odb $(REDUCED_STAMPS)/grt.sha256 $(LA
 
 # The routed design gets one more repair of slew and load on its extracted wires, and with
 # REDUCED_DOWNSIZE a recovery of area. With REDUCED_CLOCK_BALANCE its clock trees are evened out
-# on the detailed routes first. Registers that a repair left far from their leaf clock buffers are
-# then taken back beside them.
+# on the detailed routes first, and the two trees' means are aligned again after the recovery.
+# Registers that a repair left far from their leaf clock buffers are then taken back beside them.
 $(REDUCED_DIR)/routed.odb: $(REDUCED_DIR)/grt.odb $(REDUCED_STAMPS)/route.sha256 $(LAYOUT_TIMING)
 	$(REDUCED_ENV) $(PNR_RUN) -log $(REDUCED_DIR)/route.log flow/route.tcl
 	$(if $(REDUCED_CLOCK_BALANCE),$(REDUCED_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) \
@@ -77,6 +80,8 @@ $(REDUCED_DIR)/routed.odb: $(REDUCED_DIR)/grt.odb $(REDUCED_STAMPS)/route.sha256
 	    $(PNR_RUN) -log $(REDUCED_DIR)/route_repair.log flow/reduced_route.tcl
 	$(if $(REDUCED_DOWNSIZE),$(REDUCED_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) \
 	    $(PNR_RUN) -log $(REDUCED_DIR)/downsize.log flow/downsize.tcl)
+	$(if $(REDUCED_CLOCK_BALANCE),$(REDUCED_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) CLOCK_ALIGN_ONLY=1 \
+	    $(PNR_RUN) -log $(REDUCED_DIR)/clock_align.log flow/clock_balance.tcl)
 	$(REDUCED_ENV) RC_RULES=$(call VIEW_RC_RULES,ss_100C_1v60) \
 	    $(PNR_RUN) -log $(REDUCED_DIR)/clock_sinks.log flow/clock_sinks.tcl
 

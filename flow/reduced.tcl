@@ -1,10 +1,10 @@
 # Reduced outline of svc
 
 source [file join [file dirname [info script]] load.tcl]
-set base $::env(BASE_RESULTS)
 
-# Start from the base's final database, whose netlist is the frozen one
-read_db $base/final.odb
+# Start from the base's final database, whose netlist is the frozen one, or from the base's routed
+# design before the balance of its trees (BASE_DB), since this revision builds its own trees
+read_db $::env(BASE_DB)
 read_libraries
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -19,7 +19,7 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
   }
 }
 if {$notch_corner eq ""} {
-  error "reduced: the die of $base/final.odb has no notch corner"
+  error "reduced: the die of $::env(BASE_DB) has no notch corner"
 }
 lassign $notch_corner notch_x notch_y
 set notch_core_x [expr {$notch_x + [dbu $core_margin_x]}]

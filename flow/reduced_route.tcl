@@ -11,16 +11,23 @@ set drc_report $results/route_drc.rpt
 # Repair slew and load on the extracted wires at the slow corner's RC. Round the narrower east
 # column the router took some long nets further than their global routes, and their slew came
 # out over the limit, where the base had its margin left.
-proc repair_routed {} {
+proc repair_routed {setup_aim} {
   global slew_margin cap_margin drc_report min_routing_layer max_routing_layer route_iterations
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   repair_on_extracted_wires $::env(RC_RULES) \
     [list -slew_margin $slew_margin -cap_margin $cap_margin -case_ports] \
     [list -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
-      -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations]
+      -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations] $setup_aim
   global_connect
 }
-repair_routed
+
+# The repair after the balance of the speed grade's trees (BALANCE_REPAIR) aims at a margin of
+# setup slack, since sign-off read svc_fast's worst path 0.020 ns later than this stage had
+set setup_aim 0.0
+if {[info exists ::env(BALANCE_REPAIR)] && $::env(BALANCE_REPAIR)} {
+  set setup_aim $balance_setup_margin
+}
+repair_routed $setup_aim
 
 # Give setup slack back for area on the extracted wires, and route the changed nets again. The
 # repair at global route sizes up thousands of cells on paths that meet, which took the reduced
@@ -89,7 +96,7 @@ puts [format "route: cell area %.0f um2 after recovery, %.0f um2 before; %d cell
   [cell_area] $area_before $moved [llength $held]]
 
 # Repair the limits that smaller cells broke
-repair_routed
+repair_routed $setup_aim
 
 # Report the repaired design and count what the router left
 report_scenes routed
