@@ -66,11 +66,13 @@ EQ_CLOCKS = sample_clk fabric_clk
 # saved again unchanged starts no rebuild. The stamp goes to STAMPS unless a fourth argument names
 # another folder. Its lines run under make -n and -q as well, because make would otherwise take
 # every stamp as rewritten and list each stage after it as out of date.
+# The new digest is written to a file named after the shell's process, since makes that run side
+# by side can check the same stamp at once.
 define content_stamp
 $(or $(4),$(STAMPS))/$(1).sha256: FORCE
 	@+mkdir -p $$(@D)
-	@+{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@+if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+	@+new=$$@.new.$$$$$$$$; { sha256sum $(2); echo '$(3)'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; fi
 endef
 $(eval $(call content_stamp,rtl,$(RTL),$(TOP)))
 $(eval $(call content_stamp,sdc,$(SDC_FILES),))
@@ -198,26 +200,72 @@ ci: bench-sources
 	$(MAKE) southwest-ci
 
 # Sign-off
-# The project's own checks run even where the command fails, and either failure fails the target.
-# The reduced revision is built from the base's final database and signed off after it. The ECO
-# revisions of release 1.1 follow from the routed databases of both, the spare-cell and metal-only
-# ECO revisions of release 1.2 from those. The speed grade of release 1.3 is built from its own
-# synthesis, as is the southwest derivative of release 1.4, and the release bars of the newest
-# revisions and the hand-off come last.
-signoff: $(LAYOUT_FINAL) bench-sources
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=$$?; \
+# The layouts are built in one chain: the base, the reduced revision from its final database, the
+# ECO revisions of release 1.1 from the routed databases of both, the spare-cell and metal-only ECO
+# revisions of release 1.2 from those, then the speed grade of release 1.3 and the southwest
+# derivative of release 1.4 from their own synthesis. The chain keeps that order, because its
+# makes share the patched sources. Each sign-off run and each layout's own checks are a target of
+# their own, which starts as soon as its layout is done, and make signoff runs SIGNOFF_JOBS of them
+# side by side. It goes on past a failure, and any failure fails it. The hand-off comes last.
+# Three runs side by side stay within the 47 GB of memory, where four whole runs used it up.
+SIGNOFF_JOBS = 3
+SIGNOFF_RUN_CORES = $(shell echo $$(( $$(nproc) / $(SIGNOFF_JOBS) > 0 ? $$(nproc) / $(SIGNOFF_JOBS) : 1 )))
+
+SIGNOFF_LEVELS = svc svc_reduced svc_eco svc_reduced_eco svc_spare svc_reduced_spare svc_metal \
+    svc_reduced_metal svc_fast svc_reduced_fast svc_southwest
+SIGNOFF_RELEASES = svc_spare svc_reduced_spare svc_metal svc_reduced_metal svc_fast svc_reduced_fast \
+    svc_southwest
+SIGNOFF_CHECK_GROUPS = base reduced eco metal fast southwest
+
+.PHONY: signoff-all signoff-handoff layout-chain-base layout-chain-reduced layout-chain-eco \
+    layout-chain-metal layout-chain-fast layout-chain-southwest base-checks
+
+signoff:
+	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-all
+
+signoff-all: $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(addsuffix -release,$(addprefix signoff-run-,$(SIGNOFF_RELEASES))) \
+    $(addsuffix -checks,$(SIGNOFF_CHECK_GROUPS)) signoff-handoff
+
+# Layouts in order
+layout-chain-base: $(LAYOUT_FINAL) bench-sources
+layout-chain-reduced: layout-chain-base reduced
+layout-chain-eco: layout-chain-reduced
+	$(MAKE) eco
+layout-chain-metal: layout-chain-eco
+	$(MAKE) metal
+layout-chain-fast: layout-chain-metal
+	$(MAKE) fast
+layout-chain-southwest: layout-chain-fast
+	$(MAKE) southwest
+
+# One sign-off run: signoff-run-NAME runs signoff/NAME.toml, and signoff-run-NAME-release its
+# release bars. Each writes a log of its own, shown when the run ends.
+signoff-run-%-release:
+	@mkdir -p build/signoff
+	signoff run signoff/$*.toml --release -j $(SIGNOFF_RUN_CORES) --out build/signoff/$*-release \
+	    > build/signoff/$*-release.log 2>&1; status=$$?; cat build/signoff/$*-release.log; exit $$status
+
+signoff-run-%:
+	@mkdir -p build/signoff
+	signoff run signoff/$*.toml -j $(SIGNOFF_RUN_CORES) --out build/signoff/$* \
+	    > build/signoff/$*.log 2>&1; status=$$?; cat build/signoff/$*.log; exit $$status
+
+signoff-run-svc signoff-run-svc-release: layout-chain-base
+signoff-run-svc_reduced signoff-run-svc_reduced-release: layout-chain-reduced
+$(foreach name,svc_eco svc_reduced_eco,signoff-run-$(name) signoff-run-$(name)-release): layout-chain-eco
+$(foreach name,svc_spare svc_reduced_spare svc_metal svc_reduced_metal,signoff-run-$(name) signoff-run-$(name)-release): layout-chain-metal
+$(foreach name,svc_fast svc_reduced_fast,signoff-run-$(name) signoff-run-$(name)-release): layout-chain-fast
+signoff-run-svc_southwest signoff-run-svc_southwest-release: layout-chain-southwest
+
+# The project's own checks on the base layout; every check runs even where one fails
+base-checks: layout-chain-base
+	status=0; \
 	$(MAKE) layout-check LAYOUT_CHECK_DEF=$(BUILD)/final.def || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) CHECK_NETLIST=$(BUILD)/final.v || status=1;) \
-	$(MAKE) reduced-signoff || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) metal-signoff || status=1; \
-	$(MAKE) metal-release || status=1; \
-	$(MAKE) fast-signoff || status=1; \
-	$(MAKE) fast-release || status=1; \
-	$(MAKE) southwest-signoff || status=1; \
-	$(MAKE) southwest-release || status=1; \
-	$(MAKE) -j3 handoff || status=1; \
 	exit $$status
+
+signoff-handoff: layout-chain-southwest
+	$(MAKE) handoff
 
 # Hand-off views of both revisions
 include flow/handoff.mk

@@ -106,8 +106,6 @@ eco-layout: $(ECO_FINAL)
 # Sign-off of the ECO revisions and the project's own checks on their layouts
 # The reset simulation runs the patched RTL beside each ECO netlist. The chains are the start's,
 # since the ECO stitches no flip-flop.
-ECO_CONFIG = signoff/$(ECO).toml
-ECO_REDUCED_CONFIG = signoff/$(REDUCED_ECO).toml
 ECO_CHECKS_BASE = CHECK_DIR=$(ECO_DIR)/checks CHECK_NETLIST=$(ECO_DIR)/final.v RTL="$(ECO_RTL)" \
     CHECK_CHAINS=$(ECO_DIR)/scan_chains.txt CLOCK_DEF=$(ECO_DIR)/final.def \
     CLOCK_SPEF=$(ECO_DIR)/views/$(TOP)_%.spef NOTCH_DEF=$(ECO_DIR)/final.def NOTCH_LEF=$(ECO_DIR)/views/$(TOP).lef
@@ -116,17 +114,17 @@ ECO_CHECKS_REDUCED = CHECK_DIR=$(ECO_REDUCED_DIR)/checks CHECK_NETLIST=$(ECO_RED
     CLOCK_SPEF=$(ECO_REDUCED_DIR)/views/$(TOP)_%.spef NOTCH_DEF=$(ECO_REDUCED_DIR)/final.def \
     NOTCH_LEF=$(ECO_REDUCED_DIR)/views/$(TOP).lef
 
-.PHONY: eco-check eco-signoff eco-release
+.PHONY: eco-check eco-signoff eco-checks eco-release
 
 # Floorplan and scan rules on both ECO layouts
 eco-check: $(ECO_DIR)/final.def $(ECO_REDUCED_DIR)/final.def $(STAMPS)/floorplan_check.sha256
 	$(LAYOUT_ENV) DEF_FILE=$(ECO_DIR)/final.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 	$(REDUCED_ENV) OUTLINE=reduced DEF_FILE=$(ECO_REDUCED_DIR)/final.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-eco-signoff: eco
+eco-signoff: signoff-run-$(ECO) signoff-run-$(REDUCED_ECO) eco-checks
+
+eco-checks: layout-chain-eco
 	status=0; \
-	signoff run $(ECO_CONFIG) --out build/signoff/$(ECO) || status=$$?; \
-	signoff run $(ECO_REDUCED_CONFIG) --out build/signoff/$(REDUCED_ECO) || status=$$?; \
 	$(MAKE) eco-check || status=1; \
 	$(MAKE) points-wrap points-wrap-bad-input RTL="$(ECO_RTL)" POINTS_WRAP_DIR=$(ECO_DIR)/checks/points_wrap || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) $(ECO_CHECKS_BASE) || status=1;) \
@@ -134,11 +132,7 @@ eco-signoff: eco
 	exit $$status
 
 # Release bars of both ECO revisions
-eco-release: eco
-	status=0; \
-	signoff run $(ECO_CONFIG) --release --out build/signoff/$(ECO)-release || status=$$?; \
-	signoff run $(ECO_REDUCED_CONFIG) --release --out build/signoff/$(REDUCED_ECO)-release || status=$$?; \
-	exit $$status
+eco-release: signoff-run-$(ECO)-release signoff-run-$(REDUCED_ECO)-release
 
 # Hand-off of the ECO revisions beside those of release 1.0
 HANDOFF_LAYOUT_$(ECO) = $(ECO_DIR)

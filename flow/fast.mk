@@ -8,7 +8,6 @@ REDUCED_FAST_DIR = build/$(REDUCED_FAST)
 FAST_SDC = constraints/svc_fast_func.sdc
 FAST_SETTINGS = flow/fast_settings.tcl
 FAST_CONFIG = signoff/$(FAST).toml
-REDUCED_FAST_CONFIG = signoff/$(REDUCED_FAST).toml
 
 # The speed grade runs the base's stages on its own folder, with its own constraints and settings.
 # It places the spare cells between the power grid and global placement, and repairs slew and load
@@ -28,7 +27,7 @@ FAST_MAKE = $(MAKE) BUILD=$(FAST_DIR) RTL="$(METAL_RTL)" SDC_FUNC=$(FAST_SDC) CL
 # it ended 0.27 ns short (runs/fast.rst).
 REDUCED_FAST_PLACE_DENSITY = 0.70
 
-.PHONY: fast fast-synth fast-place fast-layout fast-reduced fast-ci fast-check fast-signoff fast-release \
+.PHONY: fast fast-synth fast-place fast-layout fast-reduced fast-ci fast-check fast-signoff fast-checks fast-release \
     fast-handoff fast-handoff-files fast-check-bad-inputs
 
 # Spare cells, fixed ahead of global placement
@@ -69,7 +68,7 @@ fast-check: fast-reduced $(REDUCED_DIR)/final.def
 	$(FAST_MAKE) reduced-check SPARE_REACH_UM=$(SPARE_REACH_UM) PIN_REFERENCE_DEF=$(FAST_PIN_REFERENCE) || status=1; \
 	exit $$status
 
-# Sign-off of both revisions, side by side, and the project's own checks on each layout. The clock
+# Sign-off of both revisions and the project's own checks on each layout. The clock
 # report holds each clock's registers to the tree's target, 2% of the sample period at every corner
 # (doc/specification.rst, section Clock trees).
 FAST_CLOCK_SKEW_TARGET = 0.20
@@ -78,9 +77,10 @@ fast_checks = CHECK_DIR=$(1)/checks CHECK_NETLIST=$(1)/final.v CHECK_CHAINS=$(1)
     CLOCK_DEF=$(1)/final.def CLOCK_SPEF=$(1)/views/$(TOP)_%.spef NOTCH_DEF=$(1)/final.def \
     NOTCH_LEF=$(1)/views/$(TOP).lef CLOCK_SKEW_TARGET=$(FAST_CLOCK_SKEW_TARGET)
 
-fast-signoff: fast-reduced $(LAYOUT_DIR)/final.def $(REDUCED_DIR)/final.def
+fast-signoff: signoff-run-$(FAST) signoff-run-$(REDUCED_FAST) fast-checks
+
+fast-checks: layout-chain-fast
 	status=0; \
-	$(call signoff_pair,$(FAST_CONFIG),$(REDUCED_FAST_CONFIG),,) \
 	$(MAKE) fast-check || status=1; \
 	$(MAKE) fast-check-bad-inputs || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(FAST_MAKE) -j4 $(SIGNOFF_CHECKS) $(call fast_checks,$(FAST_DIR)) || status=1;) \
@@ -98,10 +98,7 @@ fast-check-bad-inputs: fast-reduced $(LAYOUT_DIR)/final.def
 	$(call expect_failure,pins_of_other_outline,FAIL  396 pins as in,$(REDUCED_ENV) OUTLINE=reduced DEF_FILE=$(REDUCED_FAST_DIR)/final.def PIN_REFERENCE_DEF=$(LAYOUT_DIR)/final.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl)
 	@echo "fast-check-bad-inputs: pass, both bad inputs failed their checks"
 
-fast-release: fast-reduced $(LAYOUT_DIR)/final.def $(REDUCED_DIR)/final.def
-	status=0; \
-	$(call signoff_pair,$(FAST_CONFIG),$(REDUCED_FAST_CONFIG),-release,--release) \
-	exit $$status
+fast-release: signoff-run-$(FAST)-release signoff-run-$(REDUCED_FAST)-release
 
 # Hand-off of both revisions, with their SDC and Liberty at 10 ns. In the speed grade's make the
 # hand-off rules already serve its reduced revision under its own name.

@@ -160,14 +160,11 @@ metal-layout: $(METAL_FINAL)
 # release 1.1 RTL, and the metal-only ECO revisions run the release 1.2 RTL. Every revision keeps
 # the chains of release 1.0.
 SPARE_REACH_UM = 500
-SPARE_CONFIG = signoff/$(SPARE).toml
-SPARE_REDUCED_CONFIG = signoff/$(REDUCED_SPARE).toml
-METAL_CONFIG = signoff/$(METAL).toml
-METAL_REDUCED_CONFIG = signoff/$(METAL_REDUCED).toml
+METAL_REVISIONS = $(SPARE) $(REDUCED_SPARE) $(METAL) $(METAL_REDUCED)
 release_checks = CHECK_DIR=$(1)/checks CHECK_NETLIST=$(1)/final.v RTL="$(2)" CHECK_CHAINS=$(1)/scan_chains.txt \
     CLOCK_DEF=$(1)/final.def CLOCK_SPEF=$(1)/views/$(TOP)_%.spef NOTCH_DEF=$(1)/final.def NOTCH_LEF=$(1)/views/$(TOP).lef
 
-.PHONY: metal-check metal-signoff metal-release spare-check-bad-inputs
+.PHONY: metal-check metal-signoff metal-checks metal-release spare-check-bad-inputs
 
 # Floorplan, scan and spare rules on the four layouts
 metal-check: $(METAL_FINAL)
@@ -192,28 +189,10 @@ spare-check-bad-inputs: $(SPARE_DIR)/final.def
 	$(call expect_failure,spare_reach_short,FAIL  every register within 300 um,$(call spare_check,$(SPARE_DIR)/final.def,300))
 	@echo "spare-check-bad-inputs: pass, both bad inputs failed the floorplan check"
 
-# Two sign-off runs go side by side, each with its output in a log that is shown when both end.
-# Each takes half the cores, since four whole runs side by side used up the 47 GB of memory.
-SIGNOFF_PAIR_CORES = 7
+metal-signoff: $(addprefix signoff-run-,$(METAL_REVISIONS)) metal-checks
 
-define signoff_pair
-for config in $(1) $(2); do \
-    name=$$(basename $$config .toml)$(3); \
-    mkdir -p build/signoff; \
-    signoff run $$config $(4) -j $(SIGNOFF_PAIR_CORES) --out build/signoff/$$name > build/signoff/$$name.log 2>&1 & \
-    eval pid_$$(echo $$name | tr -c 'a-z0-9\n' _)=$$!; \
-done; \
-for config in $(1) $(2); do \
-    name=$$(basename $$config .toml)$(3); \
-    eval wait \$$pid_$$(echo $$name | tr -c 'a-z0-9\n' _) || status=1; \
-    cat build/signoff/$$name.log; \
-done;
-endef
-
-metal-signoff: metal
+metal-checks: layout-chain-metal
 	status=0; \
-	$(call signoff_pair,$(SPARE_CONFIG),$(SPARE_REDUCED_CONFIG),,) \
-	$(call signoff_pair,$(METAL_CONFIG),$(METAL_REDUCED_CONFIG),,) \
 	$(MAKE) metal-check || status=1; \
 	$(MAKE) spare-check-bad-inputs BAD_DIR=$(SPARE_BAD_DIR) || status=1; \
 	$(MAKE) points-wrap points-wrap-bad-input RTL="$(METAL_RTL)" POINTS_WRAP_DIR=$(METAL_DIR)/checks/points_wrap || status=1; \
@@ -225,14 +204,9 @@ metal-signoff: metal
 	exit $$status
 
 # Release bars of the four revisions
-metal-release: metal
-	status=0; \
-	$(call signoff_pair,$(SPARE_CONFIG),$(SPARE_REDUCED_CONFIG),-release,--release) \
-	$(call signoff_pair,$(METAL_CONFIG),$(METAL_REDUCED_CONFIG),-release,--release) \
-	exit $$status
+metal-release: $(addsuffix -release,$(addprefix signoff-run-,$(METAL_REVISIONS)))
 
 # Hand-off of the four revisions beside those of releases 1.0 and 1.1
-METAL_REVISIONS = $(SPARE) $(REDUCED_SPARE) $(METAL) $(METAL_REDUCED)
 HANDOFF_LAYOUT_$(SPARE) = $(SPARE_DIR)
 HANDOFF_LAYOUT_$(REDUCED_SPARE) = $(SPARE_REDUCED_DIR)
 HANDOFF_LAYOUT_$(METAL) = $(METAL_DIR)

@@ -2,7 +2,6 @@
 
 REDUCED = $(TOP)_reduced
 REDUCED_DIR = build/$(REDUCED)
-REDUCED_CONFIG = signoff/$(REDUCED).toml
 REDUCED_VIEW_DIR = $(REDUCED_DIR)/views
 
 # Placement goes on from the base's places at the base's density. At 0.70 the passage above
@@ -42,7 +41,7 @@ $(eval $(call content_stamp,final,flow/final.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_ST
 $(eval $(call content_stamp,views,flow/views.tcl scripts/liberty_corner.tcl $(LAYOUT_SCRIPTS),,$(REDUCED_STAMPS)))
 $(eval $(call content_stamp,gds,flow/gds.py,,$(REDUCED_STAMPS)))
 
-.PHONY: reduced reduced-views reduced-check reduced-signoff reduced-clean
+.PHONY: reduced reduced-views reduced-check reduced-signoff reduced-checks reduced-clean
 
 reduced: $(REDUCED_DIR)/final.def $(REDUCED_DIR)/final.gds reduced-views
 
@@ -120,8 +119,10 @@ REDUCED_CHECKS = CHECK_DIR=$(REDUCED_DIR)/checks CHECK_NETLIST=$(REDUCED_DIR)/fi
     CLOCK_SPEF=$(REDUCED_VIEW_DIR)/$(TOP)_%.spef NOTCH_DEF=$(REDUCED_DIR)/final.def \
     NOTCH_LEF=$(REDUCED_VIEW_DIR)/$(TOP).lef
 
-reduced-signoff: reduced bench-sources
-	status=0; signoff run $(REDUCED_CONFIG) --out build/signoff/$(REDUCED) || status=$$?; \
+reduced-signoff: signoff-run-$(REDUCED) reduced-checks
+
+reduced-checks: layout-chain-reduced
+	status=0; \
 	$(MAKE) reduced-check || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) $(REDUCED_CHECKS) || status=1;) \
 	exit $$status

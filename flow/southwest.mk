@@ -18,7 +18,7 @@ SOUTHWEST_MAKE = $(MAKE) BUILD=$(SOUTHWEST_DIR) RTL="$(METAL_RTL)" LAYOUT_SETTIN
 SOUTHWEST_CLOCK_SKEW_TARGET = 0.22
 
 .PHONY: southwest southwest-synth southwest-place southwest-layout southwest-ci southwest-check \
-    southwest-check-bad-inputs southwest-signoff southwest-release southwest-handoff
+    southwest-check-bad-inputs southwest-signoff southwest-checks southwest-release southwest-handoff
 
 # The release 1.2 sources and their synthesis at 11.111 ns
 southwest-synth: metal-sources
@@ -112,18 +112,16 @@ southwest_checks = CHECK_DIR=$(SOUTHWEST_DIR)/checks CHECK_NETLIST=$(SOUTHWEST_D
     CLOCK_SPEF=$(SOUTHWEST_DIR)/views/$(TOP)_%.spef NOTCH_DEF=$(SOUTHWEST_DIR)/final.def \
     NOTCH_LEF=$(SOUTHWEST_DIR)/views/$(TOP).lef CLOCK_SKEW_TARGET=$(SOUTHWEST_CLOCK_SKEW_TARGET)
 
-southwest-signoff: southwest-layout
-	@mkdir -p build/signoff
+southwest-signoff: signoff-run-$(SOUTHWEST) southwest-checks
+
+southwest-checks: layout-chain-southwest
 	status=0; \
-	signoff run $(SOUTHWEST_CONFIG) --out build/signoff/$(SOUTHWEST) || status=1; \
 	$(MAKE) southwest-check || status=1; \
 	$(MAKE) southwest-check-bad-inputs || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(SOUTHWEST_MAKE) -j4 $(SIGNOFF_CHECKS) $(southwest_checks) || status=1;) \
 	exit $$status
 
-southwest-release: southwest-layout
-	@mkdir -p build/signoff
-	signoff run $(SOUTHWEST_CONFIG) --release --out build/signoff/$(SOUTHWEST)-release
+southwest-release: signoff-run-$(SOUTHWEST)-release
 
 # Hand-off beside the other revisions
 HANDOFF_LAYOUT_$(SOUTHWEST) = $(SOUTHWEST_DIR)

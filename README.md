@@ -161,8 +161,8 @@ which is the project's sign-off command.
 | `make eco`, `make metal` | the layout of the release 1.1 ECO revisions, and of the release 1.2 spare-cell and metal-only ECO revisions, each into `build/<revision>/` |
 | `make fast`, `make fast-signoff`, `make fast-release` | the speed grade's layout from its own synthesis into `build/svc_fast/` and `build/svc_reduced_fast/`, its sign-off with the project's checks, and its `--release` runs |
 | `make southwest`, `make southwest-signoff`, `make southwest-release` | the same for the southwest derivative, into `build/svc_southwest/` |
-| `make signoff` | every revision from the RTL to GDS, `signoff run signoff/<revision>.toml` on each with the project's own checks (floorplan, `scan-sim`, `reset-sim`, `clock-report`, `notch-check`), the `--release` runs of the release 1.2 revisions, the speed grade and the southwest derivative, and `make handoff` |
-| `make eco-signoff`, `make metal-signoff` | sign-off of the ECO revisions of release 1.1 or 1.2 with the project's checks (`make eco-release` and `make metal-release` give their `--release` runs) |
+| `make signoff` | every revision from the RTL to GDS, `signoff run signoff/<revision>.toml` on each with the project's own checks (floorplan, `scan-sim`, `reset-sim`, `clock-report`, `notch-check`), the `--release` runs of the release 1.2 revisions, the speed grade and the southwest derivative, and `make handoff`. The layouts are built one after another, and three sign-off runs or groups of checks go side by side (`SIGNOFF_JOBS`), each as soon as its layout is done. A failure stops nothing else and fails the target. |
+| `make eco-signoff`, `make metal-signoff` | sign-off of the ECO revisions of release 1.1 or 1.2 with the project's checks (`make eco-release` and `make metal-release` give their `--release` runs). Each run is a target of its own (`make signoff-run-<revision>` or `signoff-run-<revision>-release`), so `make -j3 metal-signoff` runs three at a time. |
 | `make refusal-failures` | each refusal test on the RTL of its release, where it must pass, and on every netlist of the release before, where it must fail with the expected first mismatch |
 | `make check-bad-inputs`, `make handoff-bad-inputs` | each of the project's checks on a bad input, where it must fail |
 | `make handoff` | the hand-off of all eleven revisions into `build/handoff/<revision>/` (GDS, LEF, Liberty, SPEF, netlist, standalone SDC and feed points), after a check of each view against the routed block and of each SDC in a bare timer session (`doc/integration.rst`) |
