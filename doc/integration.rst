@@ -641,11 +641,12 @@ outline.
      - in the spare-cell and metal-only ECO revisions only
      - in both revisions, placed before the function's cells
 
-Both speed grade revisions are signed off. ``svc_reduced_fast`` has its clock trees evened out on
-its detailed routes, and its sample tree's registers spread 0.142 ns at ss (``runs/fast.rst``,
-attempt 8). At ss its registers' mean latency is 3.107 ns on ``sample_clk`` and 3.110 ns on
-``fabric_clk``, against 3.010 ns and 3.022 ns in ``svc_fast`` (``make clock-report`` on the
-development builds of ``runs/fast.rst``), so balance the chip's tree to the revision in use.
+Both speed grade revisions are signed off. Both have their clock trees evened out on their
+detailed routes, and their sample trees' registers spread 0.148 ns (``svc_fast``) and 0.129 ns
+(``svc_reduced_fast``) at ss (``runs/fast_clock.rst``). At ss the registers' mean latency is
+2.945 ns on ``sample_clk`` and 2.964 ns on ``fabric_clk`` in ``svc_fast``, against 2.651 ns and
+2.621 ns in ``svc_reduced_fast`` (``make clock-report`` in the clean-checkout run of
+``runs/release_1_6.rst``), so balance the chip's tree to the revision in use.
 
 The chip's floorplan and the trace averager need no change for the speed grade. What differs is
 the netlist, which is synthesized and laid out anew at 10 ns, the clock tree and the timing views.

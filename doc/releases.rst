@@ -36,6 +36,14 @@ own commit.
      - 842a566
      - ``svc_southwest`` (the notch at the southwest corner)
      - ``runs/release_1_4.rst``
+   * - 1.5
+     - 39768a7
+     - none; the restart change in every revision, signed off in three parts
+     - ``runs/release_1_5.rst``
+   * - 1.6
+     - dcc446b
+     - none; the speed grade's routed tree balance
+     - ``runs/release_1_6.rst``
 
 Figures on paths that touch the SRAMs, power and IR drop rest on the SRAMs' typical-only views
 and are estimates. This holds for the tables below.
@@ -465,3 +473,36 @@ The following is still open after release 1.5:
   whatever parasitics the timer holds then. This was found by reading the script and was not
   measured. Changing it changes every layout that recovers area, and it was left for a later
   release.
+
+Release 1.6
+-----------
+
+Release 1.6 changes the layouts of the speed grade alone, with the RTL, bench and constraints of
+release 1.5. Both revisions now even out their clock trees on the extracted wires of the detailed
+route, with the router's tree repair held to 0.20 ns of slew at the register clock pins, and
+align the two trees' means again after their repairs, also with delay cells of single drive.
+``svc_fast`` balances after its routed repair and repairs again to 0.05 ns of setup slack.
+``svc_reduced_fast`` starts from the base's routed design before that balance, so its placement
+and routes are those of release 1.5 up to its own balance (``runs/fast_clock.rst``). The sample
+registers of both now arrive within the clock report's 0.20 ns at every corner and mode: 0.148 ns
+(``svc_fast``) and 0.129 ns (``svc_reduced_fast``) at ss, against 0.269 and 0.331 ns in release
+1.5.
+
+``make signoff`` now starts every sign-off run and every layout's checks as soon as its layout
+is done, three side by side. One run from a clean checkout took 2 hours 16 minutes, where the
+parts of release 1.5's serial run added up to about five and a half hours
+(``runs/release_1_5.rst``).
+
+The release is declared on commit dcc446b, whose ``make signoff`` from a clean checkout gave
+SIGNOFF PASS for all eleven revisions and passed the seven ``--release`` runs, every one of the
+project's checks and the hand-off (``runs/release_1_6.rst``). The nine revisions that it leaves
+as they were came out with release 1.5's figures, and the README's table gives those of ``svc``,
+``svc_reduced`` and the speed grade.
+
+The following is still open after release 1.6:
+
+- ``flow/reduced_route.tcl`` extracts the routed wires before its area recovery without
+  ``-for_timing``, as in release 1.5. Found by reading, not measured, and left for a later
+  release, since changing it changes every layout that recovers area.
+- ``svc_fast``'s tree balance took its worst hold from +0.123 to +0.084 ns at ff in the shift
+  mode.

@@ -772,12 +772,12 @@ Reduced speed grade
 
 ``svc_reduced_fast`` goes on from the fast base's routed database with the netlist kept cell for
 cell, as ``svc_reduced`` does from ``svc``. It takes that database before the base's tree balance,
-which resizes only clock cells of trees that this revision builds again. Placing it anew in the reduced core would need its
-chains stitched again, and at 90 MHz such a placement overflowed global routing. Going on from the
-base keeps the chains and lets sign-off's frozen check compare the netlist itself. The floorplan
-check holds every pin to those of ``svc_reduced``, which that frozen check does not compare. Its
-placement runs at a density of 0.70, and its routed design gives area back as the area budget
-describes.
+which resizes only clock cells of trees that this revision builds again. Placing it anew in the
+reduced core would need its chains stitched again, and at 90 MHz such a placement overflowed global
+routing. Going on from the base keeps the chains and lets sign-off's frozen check compare the
+netlist itself. The floorplan check holds every pin to those of ``svc_reduced``, which that frozen
+check does not compare. Its placement runs at a density of 0.70, and its routed design gives area
+back as the area budget describes.
 
 Its clock trees are built balanced on placement wires, but the global router takes the clock nets
 that cross the crowded east column round the congestion, and the tree builder's balance does not

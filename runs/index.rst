@@ -316,6 +316,24 @@ touch the SRAMs rest on their typical-only timing view and are estimates.
      - as in runs/restart.rst
      - 0 sign-off (2 router markers in each)
      - 441,790 (svc, 44.9%), 436,698 (svc_reduced, 47.8%), 436,333 (svc_fast), 438,583 (svc_reduced_fast), 431,411 (svc_southwest)
+   * - :doc:`fast_clock`
+     - c7cbcae to dcc446b, on the development build and scratch copies
+     - the speed grade's routed tree balance with a clock pin slew bound in both revisions, svc_reduced_fast started from svc_fast before its balance, single-drive cells in the alignment, the repair after the balance aimed at 0.05 ns; whole sign-off with --record: FAIL on setup by 0.007 ns for svc_fast without the aim, then SIGNOFF PASS for svc_fast and svc_reduced_fast
+     - +0.054 / +0.122 (svc_fast, svc_reduced_fast); -0.007 for svc_fast without the aim
+     - 0
+     - +0.084 / +0.120
+     - not rerouted globally in svc_fast; svc_reduced_fast's global route as in release 1.5
+     - 0 sign-off (2 router markers in each)
+     - 435,000 / 436,506; register spread 0.148 / 0.129 ns at ss, from 0.269 / 0.331
+   * - :doc:`release_1_6`
+     - dcc446b, clean checkout
+     - one make signoff of all eleven revisions with the --release runs, the project's checks and the hand-off, up to three sign-off runs side by side, 2 hours 16 minutes
+     - +0.116 / +0.161 / +0.093 / +0.113 / +0.097 / +0.104 / +0.096 / +0.105 / +0.054 / +0.122 / +0.032 (svc, svc_reduced, svc_eco, svc_reduced_eco, svc_spare, svc_reduced_spare, svc_metal, svc_reduced_metal, svc_fast, svc_reduced_fast, svc_southwest)
+     - 0
+     - +0.110 / +0.135 / +0.110 / +0.134 / +0.112 / +0.134 / +0.112 / +0.134 / +0.084 / +0.120 / +0.110
+     - as in runs/restart.rst and runs/fast_clock.rst
+     - 0 sign-off (2 router markers in each)
+     - 441,790 (svc, 44.9%), 436,698 (svc_reduced, 47.8%), 435,000 (svc_fast, 43.8%), 436,506 (svc_reduced_fast, 47.4%), 431,411 (svc_southwest)
 
 Sign-off's main figures of the last whole run are kept in ``signoff.csv``, which
 ``signoff run --record`` writes.

@@ -28,19 +28,19 @@ svc_eco,synth_cells,37045
 svc_eco,timed_endpoints,27309
 svc_eco,wire_length_um,1.8755e+06
 svc_fast,bench_points_per_kcycle,1000
-svc_fast,cell_area_um2,436333
+svc_fast,cell_area_um2,435000
 svc_fast,core_area_um2,3.48393e+06
 svc_fast,die_area_um2,3.50813e+06
 svc_fast,excepted_endpoints,496
 svc_fast,exceptions,10
-svc_fast,hold_slack_ns,0.122939
+svc_fast,hold_slack_ns,0.083858
 svc_fast,max_delays_ns,10
 svc_fast,period_ns,10
-svc_fast,power_mw,122.797
-svc_fast,setup_slack_ns,0.08767
+svc_fast,power_mw,121.598
+svc_fast,setup_slack_ns,0.054345
 svc_fast,synth_cells,37926
 svc_fast,timed_endpoints,27309
-svc_fast,wire_length_um,1.89269e+06
+svc_fast,wire_length_um,1.89446e+06
 svc_metal,bench_points_per_kcycle,1000
 svc_metal,cell_area_um2,446383
 svc_metal,core_area_um2,3.48393e+06
@@ -86,20 +86,20 @@ svc_reduced_eco,synth_cells,37045
 svc_reduced_eco,timed_endpoints,27309
 svc_reduced_eco,wire_length_um,1.924e+06
 svc_reduced_fast,bench_points_per_kcycle,1000
-svc_reduced_fast,cell_area_um2,438583
+svc_reduced_fast,cell_area_um2,436506
 svc_reduced_fast,core_area_um2,3.41441e+06
 svc_reduced_fast,die_area_um2,3.43834e+06
 svc_reduced_fast,excepted_endpoints,496
 svc_reduced_fast,exceptions,10
-svc_reduced_fast,free_utilisation_pct,47.6546
-svc_reduced_fast,hold_slack_ns,0.117943
+svc_reduced_fast,free_utilisation_pct,47.4273
+svc_reduced_fast,hold_slack_ns,0.120442
 svc_reduced_fast,max_delays_ns,10
 svc_reduced_fast,period_ns,10
-svc_reduced_fast,power_mw,122.208
-svc_reduced_fast,setup_slack_ns,0.134892
+svc_reduced_fast,power_mw,121.865
+svc_reduced_fast,setup_slack_ns,0.121838
 svc_reduced_fast,synth_cells,37926
 svc_reduced_fast,timed_endpoints,27309
-svc_reduced_fast,wire_length_um,1.96369e+06
+svc_reduced_fast,wire_length_um,1.95383e+06
 svc_reduced_metal,bench_points_per_kcycle,1000
 svc_reduced_metal,cell_area_um2,440312
 svc_reduced_metal,core_area_um2,3.41441e+06

@@ -14,7 +14,7 @@ at 90 MHz with six SRAM macros in an L-shaped outline, and it is programmed over
 
 `svc` is the base outline (1,873 x 1,873 um). `svc_reduced` (1,835.74 x 1,873 um) leaves a strip
 along the east edge to the trace averager. Their figures come from the clean-checkout sign-off
-runs of release 1.5 (`runs/release_1_5.rst`). Figures on paths that touch the SRAMs, power and IR
+run of release 1.6 (`runs/release_1_6.rst`). Figures on paths that touch the SRAMs, power and IR
 drop rest on the SRAMs' typical-only views and are estimates.
 
 The speed grade (`svc_fast` and `svc_reduced_fast`) runs the sample clock at 100 MHz (10.0 ns,
@@ -22,25 +22,24 @@ The speed grade (`svc_fast` and `svc_reduced_fast`) runs the sample clock at 100
 for the 90 MHz revision of the same outline, with the same die, pins, pin order and latency. Its
 targets are those of the specification, with the port budgets kept in the same nanoseconds and
 the SRAM power for the IR-drop figure scaled to 8.9 mW per 512x32 macro and 5.6 mW per 256x32
-macro. Its figures come from the same release runs. Both revisions give SIGNOFF PASS and pass the
-project's own checks except the clock report, whose register spread target of 0.20 ns they miss
-(see Status).
+macro. Its figures come from the same release run. Both revisions give SIGNOFF PASS and pass the
+project's own checks, the clock report's 0.20 ns of register spread included.
 
 | target | specification | svc | svc_reduced | svc_fast | svc_reduced_fast |
 | --- | --- | --- | --- | --- | --- |
-| sample clock | 90 MHz, setup at ss_100C_1v60 with 5% OCV and 3% uncertainty | setup slack +0.116 ns (tt +2.424, ff +3.369) | +0.161 ns (tt +2.339, ff +3.252) | setup slack +0.088 ns (tt +2.210, ff +2.987), at 100 MHz | +0.135 ns (tt +2.064, ff +2.874), at 100 MHz |
-| fabric clock, scan shift | 50 MHz, 25 MHz | met in both modes, shift setup +13.694 ns at ss | met, shift setup +13.739 ns at ss | met in both modes, shift setup +14.466 ns at ss | met, shift setup +14.250 ns at ss |
-| hold | ss and ff, 50 ps uncertainty | +0.110 ns (ff), +0.497 ns (ss) | +0.135 ns (ff), +0.464 ns (ss) | +0.123 ns (ff), +0.416 ns (ss) | +0.118 ns (ff), +0.455 ns (ss) |
-| port budgets | ADC 5.0 ns, sweep 4.4 ns, AHB 10 ns, trace 4.4 ns | met, port skew 0.194 ns (sign-off allows 0.300 ns) | met, port skew 0.137 ns | met in the same nanoseconds, port skew 0.163 ns | met, port skew 0.232 ns |
-| clock skew | no target of its own at 90 MHz, the tree builder is set to 0.10 ns; 0.20 ns of register spread at 100 MHz | 0.306 ns (sign-off), registers within 0.327 ns at ss (clock report) | 0.205 ns, registers within 0.173 ns at ss | 0.279 ns (sign-off), registers within 0.269 ns at ss, over the target (open) | 0.317 ns (sign-off), registers within 0.331 ns at ss, over the target (open) |
+| sample clock | 90 MHz, setup at ss_100C_1v60 with 5% OCV and 3% uncertainty | setup slack +0.116 ns (tt +2.424, ff +3.369) | +0.161 ns (tt +2.339, ff +3.252) | setup slack +0.054 ns (tt +2.214, ff +2.997), at 100 MHz | +0.122 ns (tt +2.240, ff +3.016), at 100 MHz |
+| fabric clock, scan shift | 50 MHz, 25 MHz | met in both modes, shift setup +13.694 ns at ss | met, shift setup +13.739 ns at ss | met in both modes, shift setup +14.445 ns at ss | met, shift setup +14.455 ns at ss |
+| hold | ss and ff, 50 ps uncertainty | +0.110 ns (ff), +0.497 ns (ss) | +0.135 ns (ff), +0.464 ns (ss) | +0.084 ns (ff), +0.435 ns (ss) | +0.120 ns (ff), +0.459 ns (ss) |
+| port budgets | ADC 5.0 ns, sweep 4.4 ns, AHB 10 ns, trace 4.4 ns | met, port skew 0.194 ns (sign-off allows 0.300 ns) | met, port skew 0.137 ns | met in the same nanoseconds, port skew 0.086 ns | met, port skew 0.091 ns |
+| clock skew | no target of its own at 90 MHz, the tree builder is set to 0.10 ns; 0.20 ns of register spread at 100 MHz | 0.306 ns (sign-off), registers within 0.327 ns at ss (clock report) | 0.205 ns, registers within 0.173 ns at ss | 0.149 ns (sign-off), registers within 0.148 ns at ss (clock report), every mode and corner within 0.20 ns | 0.171 ns (sign-off), registers within 0.129 ns at ss, every mode and corner within 0.20 ns |
 | modes | functional and scan shift, full scan, clock gating | 16 chains, 6,564 scan flip-flops, 26 clock gates, `scan-sim` passes | the same chains, `scan-sim` passes | the same chains and clock gates, `scan-sim` passes | the same chains, `scan-sim` passes |
-| utilization (`scripts/check_floorplan.tcl`, final DEF) | 44% in the base outline, 47% after the strip | 44.9% (441,790 um2 over 983,314 um2 free) | 47.8% (436,698 um2 over 913,790 um2 free) | 43.9% of the free area for the function's cells, spares apart | 47.7%, spares apart, after area recovery on the routed design |
+| utilization (`scripts/check_floorplan.tcl`, final DEF) | 44% in the base outline, 47% after the strip | 44.9% (441,790 um2 over 983,314 um2 free) | 47.8% (436,698 um2 over 913,790 um2 free) | 43.8% of the free area for the function's cells, spares apart | 47.4%, spares apart, after area recovery on the routed design |
 | outline | L in a square box with a notch of about a quarter, die area at most 3,508,129 um2 | L with a notch of 1,092.96 x 899.24 um (0.28 S2), 3,508,129 um2 of bounding box | the same notch, east strip of 37.26 um, 3,438,341 um2 | the die and every pin of `svc` (sign-off's frozen check) | the die and every pin of `svc_reduced` (floorplan check) |
 | routing layers | met1 to met4 for signals | met1 to met4, no signal on met5 | the same | met1 to met4, no signal on met5 | the same |
-| static IR drop (estimate) | 3% a rail, 8 mW per 512x32 and 5 mW per 256x32 macro | 0.58% (10.4 mV) at 110.7 mW | 0.56% (10.0 mV) at 109.6 mW | 0.64% (11.4 mV) at 122.8 mW, with 8.9 and 5.6 mW a macro | 0.62% (11.1 mV) at 122.2 mW |
+| static IR drop (estimate) | 3% a rail, 8 mW per 512x32 and 5 mW per 256x32 macro | 0.58% (10.4 mV) at 110.7 mW | 0.56% (10.0 mV) at 109.6 mW | 0.63% (11.4 mV) at 121.6 mW, with 8.9 and 5.6 mW a macro | 0.62% (11.1 mV) at 121.9 mW |
 | throughput | one point per sample | 1,000 points per 1,000 cycles on the workload run | the same netlist | 1,000 points per 1,000 cycles | the same netlist |
 | latency | at most 56 cycles beyond `LEAD` | 32 + detector skew, 40 at skew 8 (bench run `+test=skew`) | the same netlist | the same, by the release 1.2 bench at 10 ns | the same netlist |
-| size | about 38,000 cells | 37,318 at synthesis, 45,426 placed with tree, repair and taps | 45,248 placed | 37,926 at synthesis, 44,176 placed | 44,655 placed |
+| size | about 38,000 cells | 37,318 at synthesis, 45,426 placed with tree, repair and taps | 45,248 placed | 37,926 at synthesis, 44,182 placed | 44,519 placed |
 | DRC, LVS, antennas | clean | clean, with two router markers where the notch pins touch the outline (`runs/l_outline.rst`) | clean, with the same two router markers | clean, with the same two router markers | clean, with the same two router markers |
 | coverage and mutants | 90% of lines and branches, 85% and 70% of mutants caught | 99.5% of lines, 98.5% of branches, 100% and 95% of mutants | the same bench | 99.5% of lines, 98.5% of branches, 96.7% and 95% of mutants | the same bench |
 
@@ -66,24 +65,18 @@ from its own synthesis. Their targets and figures are given in [doc/releases.rst
 
 ## Status
 
-Release 1.5 is declared on commit 39768a7 (`runs/release_1_5.rst`). Its RTL (commit fe0bce2)
-serves no request until 12 sample cycles after a sample reset, so that no sample that the input
-register did not take reaches a point, and keeps the `CTRL` read-back and the coefficient guard
-through a fabric reset (`doc/interface.rst`, section Resets). Every revision carries the change and
-was laid out again (`runs/restart.rst`), and the bench's three reset runs test both changes
-(`eco/restart_bench.patch`). The metal-only ECO has a new gate list for the new ECO netlist
-(`flow/metal_eco.tcl`). Release 1.4's gate list names cells of release 1.4's netlist, and it runs
-at commit 842a566.
+Release 1.6 is declared on commit dcc446b (`runs/release_1_6.rst`). It keeps release 1.5's RTL
+(commit fe0bce2), which serves no request until 12 sample cycles after a sample reset and keeps
+the `CTRL` read-back and the coefficient guard through a fabric reset (`doc/interface.rst`,
+section Resets). It changes the speed grade's layouts alone. Both of its revisions now even out
+their clock trees on the routed design, which brings their sample registers within the clock
+report's 0.20 ns at every corner and mode (`runs/fast_clock.rst`). The other nine revisions come
+out as in release 1.5. Release 1.4's metal-only gate list runs at commit 842a566.
 
-The release's sign-off ran on clean checkouts, in three parts side by side, because a whole
-`make signoff` takes longer than the time that was left for it. It gave SIGNOFF PASS for all
-eleven revisions, and the seven `--release` runs passed. The project's checks passed on every
-revision except the speed grade's clock report, and `make handoff` delivered all eleven
-revisions. No single `make signoff` ran from start to end on this release.
-
-The speed grade is not signed off. Its sample registers spread 0.269 ns (`svc_fast`) and 0.331 ns
-(`svc_reduced_fast`) at ss, against the clock report's target of 0.20 ns, and two balances of the
-routed trees were taken back (`runs/restart.rst`). `tb/pending` lists the item with its figure.
+One `make signoff` from a clean checkout of commit dcc446b rebuilt every revision from the RTL to
+GDS in 2 hours 16 minutes and ended without an error. It gave SIGNOFF PASS for all eleven
+revisions, the seven `--release` runs passed, every one of the project's checks passed, and
+`make handoff` delivered all eleven revisions. Every revision is signed off.
 
 The following items are open:
 
@@ -92,7 +85,7 @@ The following items are open:
 - The clock skew stays above the tree builder's setting of 0.10 ns because of the crowded east
   half of the core (`runs/clock_skew.rst`). Sign-off reads 0.306 ns in `svc`, 0.316 ns in
   `svc_spare` and 0.190 ns in `svc_reduced_spare`, and every port register stays within sign-off's
-  0.300 ns of the mean (`runs/release_1_5.rst`). The 90 MHz revisions have no spread target.
+  0.300 ns of the mean (`runs/release_1_6.rst`). The 90 MHz revisions have no spread target.
 - `svc_reduced` ends global routing with more overflow than `svc` (773 against 553 gcells over
   the adjusted capacity, none short of tracks), most of it in the passage above `u_delay3`, whose
   height the macros fix. It gives setup slack back for area to hold 47%, so its margin for later
@@ -126,12 +119,15 @@ The following items are open:
 - The clock report counts the clock pins that a tie cell drives apart from the registers, the
   spare flip-flops on one line and the SRAM macros' six unused `clk1` pins on another
   (`runs/spares.rst`).
-- `svc_reduced_fast`'s trees come apart on their global routes (0.50 ns of spread), where the
-  router leads clock nets round the crowded east column. The router's own tree repair evens them
-  out on the detailed routes, before the routed repair. Run later, with setup met, the tool
-  takes back every round, so a later change to the routed layout has no tree repair to fall back
-  on (`runs/fast.rst`, attempt 8).
-- `svc_reduced_fast` reaches 47.7% by taking cells with slack to spare down one drive strength on
+- The speed grade's trees come apart on their routes, since the routed clock nets extract with
+  12 to 27% more capacitance than the tree builder priced, most in the crowded east half. Both
+  revisions even them out on the detailed routes with the router's tree repair, which looks at
+  no data path, and a routed repair follows it (`runs/fast_clock.rst`). A later change to either
+  routed layout needs both steps again, and `svc_fast`'s balance took 0.039 ns of its worst hold.
+- In `svc_fast` the trees' means are aligned at ss and ff. At tt the fabric registers arrive
+  0.03 ns after the latest sample register, so the shift mode spreads 0.124 ns there against
+  0.094 ns in the functional mode, within the target.
+- `svc_reduced_fast` reaches 47.4% by taking cells with slack to spare down one drive strength on
   its routed design (`runs/fast.rst`). Every revision now does so, and holds slew to 0.62 ns on
   its routed design, since sign-off's extraction read up to 19% more slew than the flow's on a
   long net (`runs/restart.rst`).
@@ -143,7 +139,7 @@ The following items are open:
   stage runs one round, which leaves six routed nets over the flow's limit of 0.62 ns, and
   sign-off reads every pin of `svc_spare` within its 0.75 ns (`runs/restart.rst`).
 
-The figures of the open items of releases 1.1 to 1.5 are given in
+The figures of the open items of releases 1.1 to 1.6 are given in
 [doc/releases.rst](doc/releases.rst).
 
 ## Building
