@@ -68,7 +68,7 @@ in the flow, and sign-off failed it::
 
     fail setup/func/ss_100C_1v60: -0.00749 ns (at least 0), u_delay.det_out[12]$_DFF_P_/Q to u_interp0.product[0][23]$_DFF_P_/D; 1 of 13352 endpoints miss, by 0.00749 ns in all
 
-The repair's aim of 0.05 ns followed. The flow then read +0.057 ns after the second repair.
+The repair's aim of 0.05 ns followed. The flow then read +0.064 ns after the second repair.
 
 Results
 -------
