@@ -155,7 +155,7 @@ which is the project's sign-off command.
 | `make sim` | the testbench's twelve runs in the simulator |
 | `make synth`, `make place`, `make final`, `make gds` | the flow up to each stage, with the database of each stage saved under `build/svc/` |
 | `make eco`, `make metal` | the layout of the release 1.1 ECO revisions, and of the release 1.2 spare-cell and metal-only ECO revisions, each into `build/<revision>/` |
-| `make fast`, `make fast-signoff`, `make fast-release` | the speed grade's layout from its own synthesis into `build/svc_fast/` and `build/svc_reduced_fast/`, its sign-off with the project's checks, and its `--release` runs |
+| `make fast`, `make fast-signoff`, `make fast-release` | the speed grade's layout from its own synthesis into `build/svc_fast/` and `build/svc_reduced_fast/`, its sign-off with the project's checks, and its `--release` runs. Like every sign-off target, `fast-signoff` first builds the layouts ahead of its own in the chain of `make signoff`. |
 | `make southwest`, `make southwest-signoff`, `make southwest-release` | the same for the southwest derivative, into `build/svc_southwest/` |
 | `make signoff` | every revision from the RTL to GDS, `signoff run signoff/<revision>.toml` on each with the project's own checks (floorplan, `scan-sim`, `reset-sim`, `clock-report`, `notch-check`), the `--release` runs of the release 1.2 revisions, the speed grade and the southwest derivative, and `make handoff`. The layouts are built one after another, and three sign-off runs or groups of checks go side by side (`SIGNOFF_JOBS`), each as soon as its layout is done. A failure stops nothing else and fails the target. |
 | `make eco-signoff`, `make metal-signoff` | sign-off of the ECO revisions of release 1.1 or 1.2 with the project's checks (`make eco-release` and `make metal-release` give their `--release` runs). Each run is a target of its own (`make signoff-run-<revision>` or `signoff-run-<revision>-release`), so `make -j3 metal-signoff` runs three at a time. |
